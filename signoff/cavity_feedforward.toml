@@ -101,6 +101,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL carries the ports with scan_out tied low"
 
+# STRUCTURE
+# The interface's record format: kinds 1 to 4 in [63:60] leave bit 63 at 0, and every record is one
+# beat, so diag_tlast is 1.
+[[allow]]
+what = "constant_output"
+names = ["diag_tdata[63]", "diag_tlast"]
+reason = "the interface's diagnostics records: record kinds 1 to 4 leave bit 63 at 0, and each record is one beat, so tlast is always 1"
+
 # CROSSINGS
 # The specification's crossings (Clocks and resets): Gray pointers through four stages, whose later
 # stages the other side's reset request clears, the two reset requests through two stages, FIFO
@@ -111,14 +119,16 @@ scheme = "synchroniser"
 from = ["u_diag.u_fifo.write_gray*", "u_diag.u_fifo.write_binary*"]
 to = ["u_diag.u_fifo.g_write_sync*"]
 stages = 4
-reason = "write pointer in Gray code into clk_diag; cleared by a reset request of either side"
+gated_by = ["u_diag.u_fifo.read_request", "u_diag.u_fifo.u_write_request_sync.q"]
+reason = "write pointer in Gray code into clk_diag; its later stages are cleared by the clk_diag reset request and by the synchronised clk_rf request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_diag.u_fifo.read_gray*", "u_diag.u_fifo.read_binary*"]
 to = ["u_diag.u_fifo.g_read_sync*"]
 stages = 4
-reason = "read pointer in Gray code into clk_rf; cleared by a reset request of either side"
+gated_by = ["u_diag.u_fifo.write_request", "u_diag.u_fifo.u_read_request_sync.q"]
+reason = "read pointer in Gray code into clk_rf; its later stages are cleared by the clk_rf reset request and by the synchronised clk_diag request"
 
 [[crossing]]
 scheme = "synchroniser"
