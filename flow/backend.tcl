@@ -3,6 +3,11 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set hold_margin 0.05
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
+# The detailed router's arguments; the routing stages set route_end_iteration, the last pass.
+proc route_args {drc_report} {
+    return [list -verbose 1 -droute_end_iter $::route_end_iteration -output_drc $drc_report]
+}
+
 # The functional SDC holds scan_en at 0, which would hide every shift path from hold repair. The
 # flow frees it after the checks, so the chains are timed at the functional clocks and get their
 # hold buffers here; sign-off's shift mode then finds them repaired.

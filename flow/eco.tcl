@@ -79,14 +79,18 @@ foreach name [dict keys $changed] {
 global_route -end_incremental -congestion_report_file $build/reports/6_1_congestion.rpt
 
 # ROUTING
-set route_args [list -verbose 1 \
-    -output_drc $build/reports/6_1_route_drc.rpt]
+# The detailed router's passes are capped: at about 19 minutes a pass on 8 threads for the full
+# band (runs 11 and 12), an uncapped router does not reach GDS and a full sign-off run within one
+# working session. The markers that the last pass leaves stay in the layout, and sign-off's DRC and
+# routing checks list them as misses.
+set route_end_iteration 4
+set route_args [route_args $build/reports/6_1_route_drc.rpt]
 set handle [open $report_file a]
 puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted"
 close $handle
 if {$rerouted || [check_antennas]} {
     detailed_route {*}$route_args
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
         global_route -start_incremental
         repair_antennas $diode_cell -iterations 1 -ratio_margin 10
         global_route -end_incremental
