@@ -79,16 +79,17 @@ foreach name [dict keys $changed] {
 global_route -end_incremental -congestion_report_file $build/reports/6_1_congestion.rpt
 
 # ROUTING
-# The detailed router's passes are capped: at about 19 minutes a pass on 8 threads for the full
-# band (runs 11 and 12), an uncapped router does not reach GDS and a full sign-off run within one
-# working session. The markers that the last pass leaves stay in the layout, and sign-off's DRC and
-# routing checks list them as misses.
-set route_end_iteration 4
+# The router here also clears the markers that the routing stage's four passes left (3,695 after
+# the fourth pass of run 13, falling by an order of magnitude from the third), so it gets up to 24
+# passes; each takes minutes once few markers remain. The markers that the last pass leaves stay in
+# the layout, and sign-off's DRC and routing checks list them as misses.
+set route_end_iteration 24
+set left_by_routing [route_violations $build/reports/5_2_route_drc.rpt]
 set route_args [route_args $build/reports/6_1_route_drc.rpt]
 set handle [open $report_file a]
 puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted"
 close $handle
-if {$rerouted || [check_antennas]} {
+if {$rerouted || $left_by_routing || [check_antennas]} {
     detailed_route {*}$route_args
     for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
         global_route -start_incremental
