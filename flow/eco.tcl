@@ -1,17 +1,26 @@
 source $::env(ROOT)/flow/common.tcl
 source $::env(ROOT)/flow/backend.tcl
 
+# ROUNDS
+# Each round starts from a filled, routed database (ECO_FROM) and its extracted parasitics at both
+# corners, repairs on them, routes what it changed and writes ECO_TO. ECO_PREVIOUS_DRC is the router
+# report of the stage that routed ECO_FROM. The first round starts from the fill stage; the second
+# from the first, since the first round's wires differ from the estimates that its repair used
+# (run 13: slews of up to 3.08 ns on the scan-enable tree after the first round).
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set previous_drc $build/reports/$::env(ECO_PREVIOUS_DRC)
+
 # EXTRACTED TIMING
-# The round starts from the filled database and its extracted parasitics at both corners.
-read_db $build/5_3_fill.odb
+read_db $build/$from.odb
 apply_dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-read_spef -corner ss $build/5_3_fill.ss.spef
-read_spef -corner ff $build/5_3_fill.ff.spef
-read_tree_constraints 6_1_eco
+read_spef -corner ss $build/$from.ss.spef
+read_spef -corner ff $build/$from.ff.spef
+read_tree_constraints $to
 
-set report_file $build/reports/eco.txt
+set report_file $build/reports/$to.txt
 file delete $report_file
 timing_summary routed $report_file
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -31,6 +40,92 @@ foreach inst [[block] getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# CLOCK SINKS
+# Sign-off holds every register and SRAM clock pin to 0.15 ns of slew at tt_025C_1v80. On run 13's
+# extracted tree a pin's slew at ss_100C_1v60 was 1.5 to 1.6 times that at tt, and the pins over the
+# limit hung on long leaf wires (the through-bus out_valid register 797 um from its branch buffer,
+# the clk_diag reset synchroniser 1,161 um from its leaf buffer, the SRAM clock pins). Each net's
+# pins over 0.22 ns at ss get a clock buffer of their own at their centre, which also moves their
+# arrival later; a group whose mean arrival is over 0.4 ns before the ungated registers' mean gets a
+# delay buffer instead.
+set clock_sink_slew_limit 0.22
+set early_limit 0.4
+proc worst_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc max_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk_rf ss]} { return "" }
+    return [sta::time_sta_ui [dict get $times clk_rf ss]]
+}
+sta::worst_slack_cmd max
+set groups [dict create]
+set ungated {}
+set sinks [all_registers -clock_pins]
+foreach macro [sram_instances] {
+    foreach name {clk0 clk1} {
+        set pin [get_pins "[$macro getName]/$name"]
+        if {[lsearch -exact $sinks $pin] < 0} { lappend sinks $pin }
+    }
+}
+foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set arrival [max_arrival $pin]
+    set driver [$net getFirstOutput]
+    if {$arrival ne "" && $driver ne "NULL" && [string match "clkbuf_leaf_*_clk_rf_regs" [[$driver getInst] getName]]} {
+        lappend ungated $arrival
+    }
+    if {[worst_slew $pin] <= $clock_sink_slew_limit} continue
+    dict lappend groups [$net getName] [list $iterm $arrival]
+}
+set ungated_mean [expr {[llength $ungated] ? [tcl::mathop::+ {*}$ungated] / [llength $ungated] : 0.0}]
+set index 0
+set handle [open $report_file a]
+dict for {net_name members} $groups {
+    set net [[block] findNet $net_name]
+    set xs {}
+    set ys {}
+    set arrivals {}
+    foreach member $members {
+        lassign $member iterm arrival
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+    set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : $ungated_mean}]
+    if {$mean < $ungated_mean - $early_limit && $count <= 2} {
+        set cell sky130_fd_sc_hd__clkdlybuf4s25_1
+    } elseif {$count > 8} {
+        set cell sky130_fd_sc_hd__clkbuf_8
+    } else {
+        set cell sky130_fd_sc_hd__clkbuf_4
+    }
+    set label eco_clock_${to}_$index
+    incr index
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $label]
+    set new_net [odb::dbNet_create [block] ${label}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts $handle [format "clock_sink_buffer %s %s on %s for %d pins, mean arrival %.3f ns (ungated %.3f)" \
+        $label $cell $net_name $count $mean $ungated_mean]
+}
+close $handle
+
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 
@@ -76,7 +171,7 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
-global_route -end_incremental -congestion_report_file $build/reports/6_1_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
 
 # ROUTING
 # The router here also clears the markers that the routing stage's four passes left (3,695 after
@@ -84,25 +179,28 @@ global_route -end_incremental -congestion_report_file $build/reports/6_1_congest
 # passes; each takes minutes once few markers remain. The markers that the last pass leaves stay in
 # the layout, and sign-off's DRC and routing checks list them as misses.
 set route_end_iteration 24
-set left_by_routing [route_violations $build/reports/5_2_route_drc.rpt]
-set route_args [route_args $build/reports/6_1_route_drc.rpt]
+set left_by_routing [route_violations $previous_drc]
+set route_args [route_args $build/reports/${to}_route_drc.rpt]
 set handle [open $report_file a]
 puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted"
 close $handle
 if {$rerouted || $left_by_routing || [check_antennas]} {
     detailed_route {*}$route_args
+    # One antenna round, whose repair may take three passes (run 13's first round left three nets
+    # after one pass).
     for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
         global_route -start_incremental
-        repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+        repair_antennas $diode_cell -iterations 3 -ratio_margin 10
         global_route -end_incremental
         detailed_route {*}$route_args
     }
-    set violations [route_violations $build/reports/6_1_route_drc.rpt]
+    set violations [route_violations $build/reports/${to}_route_drc.rpt]
 } else {
     puts "no net changed: the routing stands"
-    set violations [route_violations $build/reports/5_2_route_drc.rpt]
+    file copy -force $previous_drc $build/reports/${to}_route_drc.rpt
+    set violations [route_violations $previous_drc]
 }
-check_antennas -report_file $build/reports/6_1_antennas.rpt
+check_antennas -report_file $build/reports/${to}_antennas.rpt
 
 # FILL
 filler_placement $filler_cells
@@ -114,4 +212,4 @@ set handle [open $report_file a]
 puts $handle "router_violations $violations"
 puts $handle "antenna_violations [check_antennas]"
 close $handle
-save_stage 6_1_eco
+save_stage $to
