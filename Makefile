@@ -255,3 +255,13 @@ $(BUILD_DIR)/reports/placed.png: scripts/layout_picture.py $(BUILD_DIR)/3_3_plac
 	openroad -python -no_splash -exit scripts/layout_picture.py $(BUILD_DIR)/3_3_placed.odb $@ 1400
 
 .PHONY: picture
+
+# The routed layout's wiring on met2 to met4, from the GDS, for the run records and the README.
+routed-picture: $(BUILD_DIR)/reports/final.png
+
+$(BUILD_DIR)/reports/final.png: scripts/layout_render.py $(BUILD_DIR)/final.gds
+	mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/layout_render.py --gds $(BUILD_DIR)/final.gds \
+		--lyp $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp --out $@
+
+.PHONY: routed-picture

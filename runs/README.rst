@@ -43,6 +43,9 @@ of each run that decided something is in the file named in the last column.
 12  6a07b11      tree of 11,       global route   -0.526     -10.279   -0.106   0         n/a    569,610    ``through_bus_and_congestion.rst``
                  adjustments 0.45                                      (ff)
                  /0.35/0.1/0.1
+13  f961471      tree of 11,       full sign-off  -0.111     -0.197    +0.043   0         0      825,639    ``first_full_pass.rst``
+                 router 5 passes,  (both modes,                                 (ff)
+                 one ECO round     3 corners)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

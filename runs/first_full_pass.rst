@@ -1,0 +1,99 @@
+First full pass: routing, ECO, GDS, views and sign-off
+=======================================================
+
+Run 13 takes the frozen RTL (commit bd1a643) from synthesis to GDS, the hand-off views and a full
+``signoff run`` in both modes at all three corners, with the flow of commit f961471. The build
+folder was empty at the start, so every stage ran again from synthesis; thread counts were 8 up to
+the clock tree, 6 for global routing, 12 for detailed routing and the ECO stage, 4 for the final
+database, extraction and views. Placement, the tree and global routing gave exactly the figures of
+runs 11 and 12 (the tree stage at 8 threads, global routing at 6 against 8 before), so these stages
+repeat at any of those thread counts.
+
+Global-route adjustments
+------------------------
+
+Two probes (``scripts/global_route_probe.tcl``, 4 threads each, on run 13's tree) tried heavier
+reservations of met1 to push horizontal wiring onto met3: 0.6, 0.45, 0.2, 0.15 and 0.6, 0.35, 0.1,
+0.1. Both still had overflow after 22 and 25 of the 50 extra iterations (20 minutes), when the
+stage of record at 0.45, 0.35, 0.1, 0.1 had finished without overflow after 18. They were stopped
+and the settings stayed.
+
+Detailed routing
+----------------
+
+With 12 threads and nothing else running, the router took about 7 minutes a pass, against the 19
+that runs 11 and 12 needed on 8 threads beside other runs:
+
+=====  ===========  =====================================================
+pass   markers      note
+=====  ===========  =====================================================
+0      62,502       as run 12
+1      32,275
+2      29,050
+3      3,695
+4      196
+=====  ===========  =====================================================
+
+``flow/detail_route.tcl`` caps the stage at these five passes (``-droute_end_iter 4``). One antenna
+round followed (182 nets, 370 diodes) with its own five passes, and the stage ended with 197 markers
+(116 met1 shorts, 80 spacing, 1 cut spacing) and 9 antenna nets in 36 minutes. The ECO stage's
+router, allowed 24 passes, took the markers to 0.
+
+Timing through the stages
+-------------------------
+
+=============================================  ============  ============  ============  ============
+stage (flow's own figures)                     ss setup WNS  ss setup TNS  ss hold WNS   ff hold WNS
+=============================================  ============  ============  ============  ============
+tree, repaired                                 +0.030        0.000         +0.128        +0.050
+global route, repaired                         -0.526        -10.279       +0.005        -0.106
+routed, extracted, before ECO                  -1.014        -8.695        -0.035        -0.088
+ECO repair (its estimate)                      -0.011        0.000         +0.050        +0.050
+final, extracted                               -0.107        -0.194        +0.199        +0.044
+=============================================  ============  ============  ============  ============
+
+The ECO round changed 265 cells and rerouted 191 nets; its antenna round added 27 diodes and left
+3 nets. The worst final path runs from ``u_link.sample_cavity[2]`` through the filter loop's
+select logic to the enable of the clock gate ``u_averager.g_error[7].u_gate`` (-0.107 ns).
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=12`` on run 13's final database took 45 minutes, of which DRC took 42 on
+its own. The verdict is FAIL: 25 checks pass, and antenna, slack, clocks and electrical fail
+(``runs/run13/signoff_checks.txt``; ``runs/run13/signoff_summary.txt`` is
+``scripts/signoff_summary.py`` on its ``report.json``).
+
+=========  ======  ===============  ==============  =======================
+kind       mode    ss_100C_1v60     tt_025C_1v80    ff_n40C_1v95
+=========  ======  ===============  ==============  =======================
+setup      func    -0.111 (2 of     +3.566          +4.508
+                   20,561 miss,
+                   -0.197 in all)
+hold       func    +0.199           +0.055          +0.043
+setup      shift   +8.152           +10.229         +11.075
+hold       shift   +0.199           +0.055          +0.043
+=========  ======  ===============  ==============  =======================
+
+* DRC: 0 markers from the kit's deck (black-box SRAMs; density not checked). LVS: pass, 10 of 10.
+  Routing: pass.
+* IR drop, static, fed at the 18 (vccd1) and 16 (vssd1) strap ends of the specification's feed
+  model: 1.37% on vccd1 and 1.47% on vssd1, against 2.5%. Power 164.5 mW at tt.
+* Antenna: three nets, two long met1 wires (``u_through_bus.out_data[126]`` at a ratio of 1,243
+  against 400; ``wire20076/A`` at 434) and one met4 wire into ``u_error_0.u_sram/din0[11]``.
+* Clocks: 74 of 9,755 clock pins over the 150 ps slew limit at tt (worst
+  ``u_through_bus.out_valid`` at 303.5 ps, on a level-5 branch net 797 um from its buffer; the
+  clk_diag reset synchroniser 1,161 um from its leaf; the diagnostics output registers; SRAM clock
+  pins), and ``u_through_bus.out_valid`` 0.811 ns before the ports' mean arrival (3 of 710 port
+  registers over 0.5 ns).
+* Electrical: slews of up to 3.08 ns on the scan-enable tree after the ECO's rerouting, 15 pins
+  at ss; capacitance over the limit on ``u_learning.piezo_address[4]`` (271 fF against 194) and
+  nine others, among them SRAM ``dout1`` pins (32.1 fF against 27.56 at tt).
+* Project checks on the final netlist: the scan shift simulation, the four-state simulation, the
+  reset-domain check and the approved-cell check (106,514 cells) pass; the first three first
+  failed on their broken inputs, as the Makefile asks. Sign-off's gate simulation ran the bench
+  on the synthesised and the final netlist (24 of 24 runs pass).
+
+The antenna, clock and electrical misses are the ECO's: its repair used estimated wires for the
+nets it changed, and the router's wires came out longer. The second ECO round and the clock-pin
+buffers of commit 9f8ced1 answer them (run 14).
