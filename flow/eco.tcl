@@ -46,11 +46,15 @@ global_route -start_incremental
 # extracted tree a pin's slew at ss_100C_1v60 was 1.5 to 1.6 times that at tt, and the pins over the
 # limit hung on long leaf wires (the through-bus out_valid register 797 um from its branch buffer,
 # the clk_diag reset synchroniser 1,161 um from its leaf buffer, the SRAM clock pins). Each net's
-# pins over 0.22 ns at ss get a clock buffer of their own at their centre, which also moves their
-# arrival later; a group whose mean arrival is over 0.4 ns before the ungated registers' mean gets a
-# delay buffer instead.
+# pins over 0.22 ns at ss are split into clusters of at most eight pins within 50 um of the
+# cluster's first pin, and each cluster gets a clock buffer at its centre, which also moves its
+# arrival later. One buffer for all of a net's pins (run 14's first round) left 0.39 to 0.46 ns at ss
+# where the pins spread over 200 to 450 um. A single pin whose arrival is over 0.4 ns before the
+# ungated registers' mean gets a delay buffer instead.
 set clock_sink_slew_limit 0.22
 set early_limit 0.4
+set cluster_reach 50000
+set cluster_size 8
 proc worst_slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -79,50 +83,80 @@ foreach pin $sinks {
         lappend ungated $arrival
     }
     if {[worst_slew $pin] <= $clock_sink_slew_limit} continue
-    dict lappend groups [$net getName] [list $iterm $arrival]
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups [$net getName] [list $iterm $arrival $x $y]
 }
 set ungated_mean [expr {[llength $ungated] ? [tcl::mathop::+ {*}$ungated] / [llength $ungated] : 0.0}]
+
+# Greedy clusters: the westmost pin left starts a cluster and takes the nearest pins within reach.
+proc clusters_of {members} {
+    set left [lsort -integer -index 2 $members]
+    set clusters {}
+    while {[llength $left]} {
+        set first [lindex $left 0]
+        lassign $first _ _ fx fy
+        set near {}
+        foreach member [lrange $left 1 end] {
+            lassign $member _ _ x y
+            set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$distance <= $::cluster_reach} { lappend near [list $distance $member] }
+        }
+        set cluster [list $first]
+        foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$::cluster_size - 2}]] {
+            lappend cluster [lindex $entry 1]
+        }
+        lappend clusters $cluster
+        set rest {}
+        foreach member $left {
+            if {[lsearch -exact $cluster $member] < 0} { lappend rest $member }
+        }
+        set left $rest
+    }
+    return $clusters
+}
+
 set index 0
 set handle [open $report_file a]
 dict for {net_name members} $groups {
     set net [[block] findNet $net_name]
-    set xs {}
-    set ys {}
-    set arrivals {}
-    foreach member $members {
-        lassign $member iterm arrival
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-        if {$arrival ne ""} { lappend arrivals $arrival }
+    foreach cluster [clusters_of $members] {
+        set xs {}
+        set ys {}
+        set arrivals {}
+        foreach member $cluster {
+            lassign $member iterm arrival x y
+            lappend xs $x
+            lappend ys $y
+            if {$arrival ne ""} { lappend arrivals $arrival }
+        }
+        set count [llength $cluster]
+        set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+        set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : $ungated_mean}]
+        if {$mean < $ungated_mean - $early_limit && $count == 1} {
+            set cell sky130_fd_sc_hd__clkdlybuf4s25_1
+        } elseif {$count > 2} {
+            set cell sky130_fd_sc_hd__clkbuf_8
+        } else {
+            set cell sky130_fd_sc_hd__clkbuf_4
+        }
+        set label eco_clock_${to}_$index
+        incr index
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $label]
+        set new_net [odb::dbNet_create [block] ${label}_net]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        foreach member $cluster {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        puts $handle [format "clock_sink_buffer %s %s on %s for %d pins, mean arrival %.3f ns (ungated %.3f)" \
+            $label $cell $net_name $count $mean $ungated_mean]
     }
-    set count [llength $members]
-    set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
-    set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : $ungated_mean}]
-    if {$mean < $ungated_mean - $early_limit && $count <= 2} {
-        set cell sky130_fd_sc_hd__clkdlybuf4s25_1
-    } elseif {$count > 8} {
-        set cell sky130_fd_sc_hd__clkbuf_8
-    } else {
-        set cell sky130_fd_sc_hd__clkbuf_4
-    }
-    set label eco_clock_${to}_$index
-    incr index
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $label]
-    set new_net [odb::dbNet_create [block] ${label}_net]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $new_net
-    }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts $handle [format "clock_sink_buffer %s %s on %s for %d pins, mean arrival %.3f ns (ungated %.3f)" \
-        $label $cell $net_name $count $mean $ungated_mean]
 }
 close $handle
 
