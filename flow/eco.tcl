@@ -237,10 +237,8 @@ if {$rerouted || $left_by_routing || [check_antennas]} {
 check_antennas -report_file $build/reports/${to}_antennas.rpt
 
 # FILL
-# check_placement without -verbose: in run 14's second round the flag was refused as a positional
-# argument (STA-0564) after the antenna round, which stopped the stage; the check is the same.
 filler_placement $filler_cells
-check_placement
+check_placement -verbose
 global_connect
 check_supplies
 
