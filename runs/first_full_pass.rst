@@ -97,3 +97,25 @@ hold       shift   +0.199           +0.055          +0.043
 The antenna, clock and electrical misses are the ECO's: its repair used estimated wires for the
 nets it changed, and the router's wires came out longer. The second ECO round and the clock-pin
 buffers of commit 9f8ced1 answer them (run 14).
+
+Run 14: a second ECO round
+--------------------------
+
+Run 14 (flow of commit 9f8ced1, 6 threads, on run 13's filled database) made the ECO two rounds,
+each repairing on the extracted parasitics of the database before it, and gave each clock pin over
+0.22 ns of slew at ss a buffer (one per net, at the pins' centre), with a delay buffer for the
+through-bus ``out_valid`` register, which arrived 0.6 ns before the ungated mean.
+
+* Round one (19 clock buffers) ended as run 13's did on setup (-0.011 ns on its estimates), with 0
+  router markers and one antenna net.
+* On round one's extracted database, the delay buffer had brought ``out_valid``'s clock slew to
+  0.084 ns at ss, but the other buffers drove their pins at 0.35 to 0.46 ns at ss: each net's slow
+  pins were spread over 200 to 450 um, too far for one drive-8 buffer. Round two then buffered the
+  same groups again (17 buffers), which adds delay and does not cut slew. Its router reached 0
+  markers and its antenna round 0 nets, but the stage then stopped with a Tcl error (STA-0564 on
+  the final placement check). ``flow/eco.tcl`` had been edited while the round ran, and OpenROAD
+  reads its script as it goes, so the round read shifted lines; the same edit stopped the first try
+  of run 15 at its last lines. Run 14 has no final database and no sign-off.
+
+Commit e4f9cdc splits each net's slow pins into clusters of up to eight within 50 um, each with its
+own buffer (run 15). No script of a running stage is edited since.
