@@ -46,6 +46,12 @@ of each run that decided something is in the file named in the last column.
 13  f961471      tree of 11,       full sign-off  -0.111     -0.197    +0.043   0         0      825,639    ``first_full_pass.rst``
                  router 5 passes,  (both modes,                                 (ff)
                  one ECO round     3 corners)
+14  9f8ced1      as 13, two ECO    ECO round two  n/a        n/a       n/a      0         n/a    n/a        ``first_full_pass.rst``
+                 rounds, a clock   (stopped)
+                 buffer a net
+15  342821b      as 14, clock      full sign-off  -0.009     -0.009    +0.049   0         0      826,617    ``first_full_pass.rst``
+                 buffers in        (both modes,                                 (ff)
+                 clusters          3 corners)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

@@ -119,3 +119,65 @@ through-bus ``out_valid`` register, which arrived 0.6 ns before the ungated mean
 
 Commit e4f9cdc splits each net's slow pins into clusters of up to eight within 50 um, each with its
 own buffer (run 15). No script of a running stage is edited since.
+
+Run 15: clustered clock buffers
+-------------------------------
+
+Run 15 (flow of commit 342821b, whose ``flow/eco.tcl`` is that of e4f9cdc; 12 threads) repeats
+the two ECO rounds on run 13's filled database with the clustered clock buffers.
+
+=============================================  ============  ============  ============  ============
+stage (flow's own figures)                     ss setup WNS  ss setup TNS  ss hold WNS   ff hold WNS
+=============================================  ============  ============  ============  ============
+routed, extracted, before round one            -1.014        -8.695        -0.035        -0.088
+round one: 85 clock buffers, repair estimate   -0.011        0.000         +0.050        +0.050
+round one, extracted                           -0.116        -0.211        +0.201        +0.017
+round two: 7 clock buffers, repair estimate    +0.018        0.000         +0.051        +0.051
+final, extracted                               -0.010        -0.010        +0.201        +0.051
+=============================================  ============  ============  ============  ============
+
+Round one's router reached 0 markers and left 3 antenna nets; round two's reached 0 markers and 0
+antenna nets. The worst final path is again the filter loop, from ``u_link.sample_cavity[1]`` to
+``u_estimator.probe_i_value[10]``. The flow's final report still finds the scan-enable tree's
+slew (4.17 ns at the inputs of ``scan_en_buffered942_tile_buffer_21_*``, on a net that the antenna
+round gave four diodes after the repair) and the load on ``u_learning.piezo_address[4]`` (0.27 pF
+against 0.19); the ECO's electrical repair runs before its router and antenna round, and judges the
+nets it changes on estimated wires.
+
+A weakness found by reading the round's code after run 15: the list of nets whose wires are
+destroyed and routed again takes signal nets only, so the clock nets that a clock buffer splits keep
+their old wires to pins that have moved to the buffer's net, and the router has to find and clear
+those overlaps itself. Its markers went to 0 in both rounds; sign-off's routing and LVS checks are
+the test of what remains.
+
+Sign-off of run 15
+^^^^^^^^^^^^^^^^^^
+
+``make signoff BUILD_DIR=... NUM_CORES=12`` on run 15's final database took 43 minutes (DRC 40).
+25 checks pass, among them DRC (0 markers), LVS, routing, antenna, IR drop (1.37% on vccd1, 1.48%
+on vssd1) and power (164.9 mW at tt); ``runs/run15/signoff_checks.txt`` and
+``runs/run15/signoff_summary.txt`` hold the list and the slack table.
+
+=========  ======  ===============  ==============  =======================
+kind       mode    ss_100C_1v60     tt_025C_1v80    ff_n40C_1v95
+=========  ======  ===============  ==============  =======================
+setup      func    -0.009 (1 of     +3.510          +4.113
+                   20,561 miss)
+hold       func    +0.201           +0.052          +0.049
+setup      shift   +8.154           +10.229         +11.075
+hold       shift   +0.201           +0.052          +0.049
+=========  ======  ===============  ==============  =======================
+
+* Clocks: slew at tt is 140.0 ps at worst, all 9,755 pins within 150 ps (74 over in run 13). Two
+  registers of ``u_learning.error_data_0`` arrive 0.744 ns before the ports' mean at ss (limit 0.5;
+  0.389 at tt and 0.241 at ff pass).
+* Electrical: 18 pins over the slew limit at ss (4.17 ns at worst on the scan-enable tree, whose
+  net the antenna round gave four diodes), 10 over the capacitance limit.
+* The verdict line reads FAIL because the pending list still held run 13's rows for antennas and
+  clock slew, under which nothing failed any more; those rows were removed after the run and the
+  others given run 15's figures. ``signoff run --only antenna,clocks,slack,electrical`` on the same
+  database then judged them against the new list (below).
+* Project checks on the final netlist: the scan shift simulation, the four-state simulation, the
+  reset-domain check (9,672 clk_rf and 103 clk_diag flops traced, none offending) and the
+  approved-cell check (106,633 cells) pass, each of the first three after failing on its broken
+  input.
