@@ -176,7 +176,8 @@ hold       shift   +0.201           +0.052          +0.049
 * The verdict line reads FAIL because the pending list still held run 13's rows for antennas and
   clock slew, under which nothing failed any more; those rows were removed after the run and the
   others given run 15's figures. ``signoff run --only antenna,clocks,slack,electrical`` on the same
-  database then judged them against the new list (below).
+  database then judged them against the new list: antenna PASS, and slack, clocks and electrical
+  OPEN, each failure under its pending row (``runs/run15/recheck_checks.txt``).
 * Project checks on the final netlist: the scan shift simulation, the four-state simulation, the
   reset-domain check (9,672 clk_rf and 103 clk_diag flops traced, none offending) and the
   approved-cell check (106,633 cells) pass, each of the first three after failing on its broken
