@@ -37,13 +37,15 @@ check-cells: flow/approved_cells.txt
 # SRAM RUN-TIME VIEWS
 views: $(VIEWS)
 
-$(VIEWS) &: scripts/sram_views.py
+$(VIEWS) &: $(call stamp,scripts/sram_views.py)
 	$(PYTHON) scripts/sram_views.py --out-dir $(BUILD_DIR)/views
 
 # SYNTHESIS (ORFS)
+# Synthesis and the SRAM views follow their inputs' content, like the stages below, so a checkout laid
+# anew over a kept build folder restarts nothing.
 synth: $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/config.mk flow/dont_use.txt constraints/func.sdc $(VIEWS)
+$(BUILD_DIR)/synth.v: $(call stamp,$(RTL_FILES) design.json flow/config.mk flow/dont_use.txt constraints/func.sdc) $(VIEWS)
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 		BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_CORES) synth
@@ -114,7 +116,7 @@ cts: $(BUILD_DIR)/4_1_cts.odb
 global-route: $(BUILD_DIR)/5_1_grt.odb
 detail-route: $(BUILD_DIR)/5_2_route.odb
 fill: $(BUILD_DIR)/5_3_fill.odb
-eco: $(BUILD_DIR)/6_2_eco.odb
+eco: $(BUILD_DIR)/6_3_eco.odb
 final: $(BUILD_DIR)/final.odb
 final-timing: $(BUILD_DIR)/reports/final_timing.txt
 
@@ -122,7 +124,7 @@ $(BUILD_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl) $(BUILD_DIR)/3_3_placed.odb
 $(BUILD_DIR)/5_1_grt.odb: $(call stamp,flow/global_route.tcl) $(BUILD_DIR)/4_1_cts.odb $(BACKEND_COMMON)
 $(BUILD_DIR)/5_2_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD_DIR)/5_1_grt.odb $(BACKEND_COMMON)
 $(BUILD_DIR)/5_3_fill.odb: $(call stamp,flow/fill.tcl) $(BUILD_DIR)/5_2_route.odb $(BACKEND_COMMON)
-# Two ECO rounds, each on the extracted parasitics of the database before it: ECO_FROM, ECO_TO and
+# Three ECO rounds, each on the extracted parasitics of the database before it: ECO_FROM, ECO_TO and
 # the router report of the stage that routed ECO_FROM.
 define eco_round
 $(BUILD_DIR)/$(2).odb: $(call stamp,flow/eco.tcl) $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).ss.spef \
@@ -132,10 +134,11 @@ $(BUILD_DIR)/$(2).odb: $(call stamp,flow/eco.tcl) $(BUILD_DIR)/$(1).odb $(BUILD_
 endef
 $(eval $(call eco_round,5_3_fill,6_1_eco,5_2_route_drc.rpt))
 $(eval $(call eco_round,6_1_eco,6_2_eco,6_1_eco_route_drc.rpt))
+$(eval $(call eco_round,6_2_eco,6_3_eco,6_2_eco_route_drc.rpt))
 
 # The final database and DEF are written before any extraction.
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.sdc &: \
-		$(call stamp,flow/final.tcl) $(BUILD_DIR)/6_2_eco.odb $(BACKEND_COMMON)
+		$(call stamp,flow/final.tcl) $(BUILD_DIR)/6_3_eco.odb $(BACKEND_COMMON)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log
 	$(PYTHON) scripts/check_cells.py $(BUILD_DIR)/final.v
@@ -147,7 +150,7 @@ $(BUILD_DIR)/$(1).$(2).spef: $(call stamp,flow/extract.tcl) $(BUILD_DIR)/$(1).od
 	mkdir -p $(BUILD_DIR)/logs
 	EXTRACT_STAGE=$(1) EXTRACT_CORNER=$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$(1)_$(2).log
 endef
-$(foreach stage,5_3_fill 6_1_eco,$(foreach corner,ss ff,$(eval $(call extraction,$(stage),$(corner)))))
+$(foreach stage,5_3_fill 6_1_eco 6_2_eco,$(foreach corner,ss ff,$(eval $(call extraction,$(stage),$(corner)))))
 $(foreach corner,$(CORNERS),$(eval $(call extraction,final,$(corner))))
 
 $(BUILD_DIR)/reports/final_timing.txt: $(call stamp,flow/final_timing.tcl) $(BUILD_DIR)/final.odb \

@@ -6,7 +6,9 @@ source $::env(ROOT)/flow/backend.tcl
 # corners, repairs on them, routes what it changed and writes ECO_TO. ECO_PREVIOUS_DRC is the router
 # report of the stage that routed ECO_FROM. The first round starts from the fill stage; the second
 # from the first, since the first round's wires differ from the estimates that its repair used
-# (run 13: slews of up to 3.08 ns on the scan-enable tree after the first round).
+# (run 13: slews of up to 3.08 ns on the scan-enable tree after the first round); the third from the
+# second, since run 15's second round still left 18 pins over their slew limit and 10 over their
+# capacitance limit on its routed wires.
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set previous_drc $build/reports/$::env(ECO_PREVIOUS_DRC)
@@ -25,12 +27,15 @@ file delete $report_file
 timing_summary routed $report_file
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Each cell's master, place and nets before the round, to find what it touched.
+# Each cell's master, place and nets before the round, to find what it touched. Clock nets count as
+# well as signal nets: a leaf net that a clock buffer of this round splits keeps wires to pins that
+# it no longer has (runs 14 and 15, where the router cleared them).
+set routed_types {SIGNAL CLOCK}
 set before [dict create]
 foreach inst [[block] getInsts] {
     set nets {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in $routed_types} {
             lappend nets [[$iterm getNet] getName]
         }
     }
@@ -40,6 +45,22 @@ foreach inst [[block] getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# A buffer of CELL at (x, y) that NET drives and that drives ITERMS on a new net of TYPE.
+proc insert_buffer_at {label cell net iterms type x y} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $label]
+    set new_net [odb::dbNet_create [block] ${label}_net]
+    $new_net setSigType $type
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
 
 # CLOCK SINKS
 # Sign-off holds every register and SRAM clock pin to 0.15 ns of slew at tt_025C_1v80. On run 13's
@@ -53,6 +74,9 @@ global_route -start_incremental
 # ungated registers' mean gets a delay buffer instead.
 set clock_sink_slew_limit 0.22
 set early_limit 0.4
+# The routing of a round moved its setup slack by up to 28 ps (run 15's second round: +0.018 ns
+# repaired, -0.010 ns routed), so setup is repaired with a margin.
+set setup_margin 0.05
 set cluster_reach 50000
 set cluster_size 8
 proc worst_slew {pin} {
@@ -115,10 +139,30 @@ proc clusters_of {members} {
     return $clusters
 }
 
+# A net that a clock buffer of an earlier round already drives gets that buffer one size up, not a
+# further buffer ahead of its pins: run 16's first try chained a third clkbuf_4 in front of SRAM
+# clock pins, 1 ns after the ungated registers, while sign-off's clock slew had passed.
+set upsized {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+}
 set index 0
 set handle [open $report_file a]
 dict for {net_name members} $groups {
     set net [[block] findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match "eco_clock_*" [[$driver getInst] getName]]} {
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if {[dict exists $upsized $master]} {
+            $buffer swapMaster [[ord::get_db] findMaster [dict get $upsized $master]]
+            puts $handle "clock_sink_upsize [$buffer getName] $master to [dict get $upsized $master] for [llength $members] pins"
+        } else {
+            puts $handle "clock_sink_left [$buffer getName] $master for [llength $members] pins: no larger size"
+        }
+        continue
+    }
     foreach cluster [clusters_of $members] {
         set xs {}
         set ys {}
@@ -142,26 +186,152 @@ dict for {net_name members} $groups {
         }
         set label eco_clock_${to}_$index
         incr index
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $label]
-        set new_net [odb::dbNet_create [block] ${label}_net]
-        $new_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $new_net
-        foreach member $cluster {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $new_net
-        }
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
+        set iterms {}
+        foreach member $cluster { lappend iterms [lindex $member 0] }
+        insert_buffer_at $label $cell $net $iterms CLOCK $x $y
         puts $handle [format "clock_sink_buffer %s %s on %s for %d pins, mean arrival %.3f ns (ungated %.3f)" \
             $label $cell $net_name $count $mean $ungated_mean]
     }
 }
 close $handle
 
+# PORT REGISTERS
+# Sign-off holds each register on a port path to 0.5 ns of the mean clock arrival of its clock's port
+# registers, at every corner. In run 15 two scan-chain heads behind one early leaf
+# (u_learning.error_data_0[13] and [9], whose scan inputs are ports) came 0.74 ns early at ss in
+# sign-off and 0.59 ns early in this flow's timing. A port register whose ss arrival is over 0.3 ns
+# before its clock's mean gets a delay buffer on its clock pin, unless a clock buffer of this round
+# already drives it. Registers on port paths are the endpoints of the data inputs' fan-out and the
+# start points of the outputs' fan-in, with the scan enable left out: sign-off's func mode holds it at
+# 0 as the SDC does, and only this flow frees it (run 16's first try took it in and found 9,647
+# port registers where sign-off finds 710).
+set port_early_limit 0.3
+set port_register_limit 40
+proc port_register_names {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk_rf clk_diag scan_en}} { lappend inputs $port }
+    }
+    set names [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[$pin is_top_level_port]} continue
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    return $names
+}
+proc arrival_of {pin clock} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock ss]} { return "" }
+    return [sta::time_sta_ui [dict get $times $clock ss]]
+}
+sta::worst_slack_cmd max
+set port_registers [port_register_names]
+set handle [open $report_file a]
+foreach clock {clk_rf clk_diag} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+        set arrival [arrival_of $pin $clock]
+        if {$arrival ne ""} { lappend pins [list $pin $arrival] }
+    }
+    if {![llength $pins]} {
+        error "no port register found on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 1}]] / [llength $pins]}]
+    puts $handle [format "port_registers %s %d mean_arrival %.3f ns" $clock [llength $pins] $mean]
+    set early [llength [lsearch -all -inline -not [lmap entry $pins {expr {[lindex $entry 1] < $mean - $port_early_limit}}] 0]]
+    if {$early > $port_register_limit} {
+        error "$early port registers on $clock are over $port_early_limit ns early: more than $port_register_limit delay buffers"
+    }
+    foreach entry $pins {
+        lassign $entry pin arrival
+        if {$arrival >= $mean - $port_early_limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match "eco_clock_${to}_*" [[$driver getInst] getName]]} {
+            puts $handle [format "port_register_early %s %.3f ns: left, a clock buffer of this round drives it" \
+                [get_full_name $pin] [expr {$arrival - $mean}]]
+            continue
+        }
+        set label eco_clock_${to}_$index
+        incr index
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer_at $label sky130_fd_sc_hd__clkdlybuf4s25_1 $net [list $iterm] CLOCK $x $y
+        puts $handle [format "port_register_delay %s sky130_fd_sc_hd__clkdlybuf4s25_1 on %s, arrival %.3f ns against mean %.3f" \
+            $label [get_full_name $pin] $arrival $mean]
+    }
+}
+close $handle
+
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+
+# ELECTRICAL
+# On the previous round's extracted wires repair_design counts slew and capacitance misses that it
+# leaves (run 15's second round: 6 and 13 found, 18 and 10 pins over in sign-off): a routed net to
+# an SRAM address driver with 270 fF on a flip-flop, a scan-enable branch with 229 fF on a drive-1
+# buffer 1,100 um from its loads, SRAM read-data pins a few fF over the macro's 27.6 fF. Each net
+# whose driver or load has over 90% of its slew or capacitance limit at either corner gets a buffer
+# beside its driver, which then drives the routed wire and every load. Clock nets and nets driven by
+# a port are left to the clock steps and reported.
+set electrical_ratio 0.9
+proc near_limit_nets {ratio} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits -digits 4
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    set unresolved {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> name limit value]} continue
+        if {$value <= $ratio * $limit} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend unresolved $name
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL"} { dict set nets [$net getName] [list $name $value $limit] }
+    }
+    return [list $nets $unresolved]
+}
+lassign [near_limit_nets $electrical_ratio] electrical_nets unresolved
+set electrical_buffers {}
+set handle [open $report_file a]
+foreach name $unresolved {
+    puts $handle "electrical_unresolved_pin $name"
+}
+dict for {net_name entry} $electrical_nets {
+    set net [[block] findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+        puts $handle "electrical_left $net_name ([$net getSigType], [expr {$driver eq "NULL" ? "no cell driver" : "cell driver"}]): $entry"
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set capacitance [sta::Net_capacitance [get_nets -of_objects [get_pins [lindex $entry 0]]] [sta::find_scene ss] max]
+    set cell [expr {$capacitance > 0.12e-12 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
+    set label eco_electrical_${to}_[llength $electrical_buffers]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend electrical_buffers [insert_buffer_at $label $cell $net $loads SIGNAL $x $y]
+    puts $handle [format "electrical_buffer %s %s on %s for %d loads, %.1f fF; %s %s against %s" \
+        $label $cell $net_name [llength $loads] [expr {$capacitance * 1e15}] {*}$entry]
+}
+close $handle
+
+# The electrical buffers are held while timing is repaired, so that no unbuffering removes them.
+foreach buffer $electrical_buffers {
+    $buffer setDoNotTouch 1
+}
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+foreach buffer $electrical_buffers {
+    $buffer setDoNotTouch 0
+}
 
 # Unchanged cells are locked while the new and resized ones are legalised, so only those move.
 set locked {}
@@ -187,7 +357,7 @@ foreach inst [[block] getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in $routed_types} {
             dict set changed [$net getName] 1
         }
     }

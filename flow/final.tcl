@@ -1,6 +1,6 @@
 source $::env(ROOT)/flow/common.tcl
 source $::env(ROOT)/flow/backend.tcl
-read_db $build/6_2_eco.odb
+read_db $build/6_3_eco.odb
 apply_dont_use
 source $platform/setRC.tcl
 global_connect
