@@ -27,10 +27,12 @@ file delete $report_file
 timing_summary routed $report_file
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Each cell's master, place and nets before the round, to find what it touched. Clock nets count as
-# well as signal nets: a leaf net that a clock buffer of this round splits keeps wires to pins that
-# it no longer has (runs 14 and 15, where the router cleared them).
-set routed_types {SIGNAL CLOCK}
+# Each cell's master, place and nets before the round, to find what it touched. Signal nets only: a
+# leaf clock net that a clock buffer of this round splits keeps wires to pins that it no longer has,
+# which the router cleared in runs 14 and 15; with clock nets routed again as well, run 16's first
+# round and a first try of its third round both stopped in the router's third pass (DRT-1231, a
+# RESET_B pin without an access point beside a changed leaf).
+set routed_types {SIGNAL}
 set before [dict create]
 foreach inst [[block] getInsts] {
     set nets {}
@@ -343,6 +345,7 @@ foreach inst [[block] getInsts] {
     lappend locked $inst
 }
 detailed_placement
+
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -388,15 +391,58 @@ set route_args [route_args $build/reports/${to}_route_drc.rpt]
 set handle [open $report_file a]
 puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted"
 close $handle
+# The router stops with DRT-1231 when a pass rips up a net whose pin has no access point. Each time,
+# the wires of every signal net on that pin's cell and on the cells within 2 um of it are removed,
+# and the router runs again, up to three times.
+proc route_with_access_retry {route_args} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        if {![regexp {DRT-1231} $message]} {
+            error $message
+        }
+        set names [lmap {_ name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set name}]
+        if {![llength $names]} {
+            error "$message without a pin named in the router's messages"
+        }
+        set handle [open $::report_file a]
+        foreach name $names {
+            set inst [[block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "no cell for the router's pin $name"
+            }
+            set box [$inst getBBox]
+            set reach [dbu 2.0]
+            set cleared 0
+            foreach other [[block] getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] + $reach < [$box xMin] || [$box xMax] + $reach < [$other_box xMin] ||
+                    [$other_box yMax] + $reach < [$box yMin] || [$box yMax] + $reach < [$other_box yMin]} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+            puts $handle "router_access_retry $attempt $name: $cleared nets' wires removed"
+        }
+        close $handle
+    }
+    error "the router stopped three times on pins without access points"
+}
+
 if {$rerouted || $left_by_routing || [check_antennas]} {
-    detailed_route {*}$route_args
+    route_with_access_retry $route_args
     # One antenna round, whose repair may take three passes (run 13's first round left three nets
     # after one pass).
     for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
         global_route -start_incremental
         repair_antennas $diode_cell -iterations 3 -ratio_margin 10
         global_route -end_incremental
-        detailed_route {*}$route_args
+        route_with_access_retry $route_args
     }
     set violations [route_violations $build/reports/${to}_route_drc.rpt]
 } else {
