@@ -391,9 +391,13 @@ set route_args [route_args $build/reports/${to}_route_drc.rpt]
 set handle [open $report_file a]
 puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted"
 close $handle
-# The router stops with DRT-1231 when a pass rips up a net whose pin has no access point. Each time,
-# the wires of every signal net on that pin's cell and on the cells within 2 um of it are removed,
-# and the router runs again, up to three times.
+# The router stops with DRT-1231 when a pass rips up a net whose pin has no access point: in run 16
+# the RESET_B pin of u_config.g_cavity[7].fwd_cal_i_value[1], with an antenna diode against its
+# west edge, in the third pass of the first round and of a third round on run 15's database alike;
+# removing the wires around it and routing again stopped on the same pin. Each time, the cells of
+# the pin's row within 2 um of its cell get 2 sites of padding and are legalised again with every
+# other cell locked, the nets on them and on the pin's cell lose their wires, and the router runs
+# again, up to three times.
 proc route_with_access_retry {route_args} {
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
@@ -407,28 +411,47 @@ proc route_with_access_retry {route_args} {
         if {![llength $names]} {
             error "$message without a pin named in the router's messages"
         }
-        set handle [open $::report_file a]
+        set reach [dbu 2.0]
+        set blocked {}
+        set neighbours {}
         foreach name $names {
             set inst [[block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
             if {$inst eq "NULL"} {
                 error "no cell for the router's pin $name"
             }
+            lappend blocked $inst
             set box [$inst getBBox]
-            set reach [dbu 2.0]
-            set cleared 0
             foreach other [[block] getInsts] {
+                if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
                 set other_box [$other getBBox]
-                if {[$other_box xMax] + $reach < [$box xMin] || [$box xMax] + $reach < [$other_box xMin] ||
-                    [$other_box yMax] + $reach < [$box yMin] || [$box yMax] + $reach < [$other_box yMin]} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-                    odb::dbWire_destroy [$net getWire]
-                    incr cleared
-                }
+                if {[$other_box yMin] != [$box yMin]} continue
+                if {[$other_box xMax] + $reach < [$box xMin] || [$box xMax] + $reach < [$other_box xMin]} continue
+                lappend neighbours $other
             }
-            puts $handle "router_access_retry $attempt $name: $cleared nets' wires removed"
         }
+        global_route -start_incremental
+        set locked {}
+        foreach inst [[block] getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $neighbours $inst] >= 0} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        foreach cell $neighbours { dpl::set_padding_inst $cell 2 2 }
+        detailed_placement
+        foreach cell $neighbours { dpl::set_padding_inst $cell 0 0 }
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        set cleared 0
+        foreach inst [concat $blocked $neighbours] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        global_route -end_incremental
+        set handle [open $::report_file a]
+        puts $handle "router_access_retry $attempt [join $names]: [llength $neighbours] cells beside it legalised again ([join [lmap cell $neighbours {$cell getName}]]), $cleared nets' wires removed"
         close $handle
     }
     error "the router stopped three times on pins without access points"
