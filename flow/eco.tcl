@@ -335,17 +335,27 @@ foreach buffer $electrical_buffers {
     $buffer setDoNotTouch 0
 }
 
-# Unchanged cells are locked while the new and resized ones are legalised, so only those move.
+# Unchanged cells are locked while the new and resized ones are legalised, so only those move. Each
+# of those gets a site of padding on both sides, so that none abuts a placed cell: with the
+# electrical buffer of _106517_ legalised against it, the RESET_B pin of
+# u_config.g_cavity[7].fwd_cal_i_value[1] had no access point in the router's third pass, which
+# stopped with DRT-1231 (run 16's first round and a first try of its third round on run 15's
+# database alike; removing the wires around it, or moving the diodes beside it, did not help).
 set locked {}
+set legalised {}
 foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend legalised $inst
+        continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+foreach inst $legalised { dpl::set_padding_inst $inst 1 1 }
 detailed_placement
-
+foreach inst $legalised { dpl::set_padding_inst $inst 0 0 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -391,81 +401,15 @@ set route_args [route_args $build/reports/${to}_route_drc.rpt]
 set handle [open $report_file a]
 puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted"
 close $handle
-# The router stops with DRT-1231 when a pass rips up a net whose pin has no access point: in run 16
-# the RESET_B pin of u_config.g_cavity[7].fwd_cal_i_value[1], with an antenna diode against its
-# west edge, in the third pass of the first round and of a third round on run 15's database alike;
-# removing the wires around it and routing again stopped on the same pin. Each time, the cells of
-# the pin's row within 2 um of its cell get 2 sites of padding and are legalised again with every
-# other cell locked, the nets on them and on the pin's cell lose their wires, and the router runs
-# again, up to three times.
-proc route_with_access_retry {route_args} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} return
-        if {![regexp {DRT-1231} $message]} {
-            error $message
-        }
-        set names [lmap {_ name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set name}]
-        if {![llength $names]} {
-            error "$message without a pin named in the router's messages"
-        }
-        set reach [dbu 2.0]
-        set blocked {}
-        set neighbours {}
-        foreach name $names {
-            set inst [[block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "no cell for the router's pin $name"
-            }
-            lappend blocked $inst
-            set box [$inst getBBox]
-            foreach other [[block] getInsts] {
-                if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
-                set other_box [$other getBBox]
-                if {[$other_box yMin] != [$box yMin]} continue
-                if {[$other_box xMax] + $reach < [$box xMin] || [$box xMax] + $reach < [$other_box xMin]} continue
-                lappend neighbours $other
-            }
-        }
-        global_route -start_incremental
-        set locked {}
-        foreach inst [[block] getInsts] {
-            if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $neighbours $inst] >= 0} continue
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-        foreach cell $neighbours { dpl::set_padding_inst $cell 2 2 }
-        detailed_placement
-        foreach cell $neighbours { dpl::set_padding_inst $cell 0 0 }
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        set cleared 0
-        foreach inst [concat $blocked $neighbours] {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        global_route -end_incremental
-        set handle [open $::report_file a]
-        puts $handle "router_access_retry $attempt [join $names]: [llength $neighbours] cells beside it legalised again ([join [lmap cell $neighbours {$cell getName}]]), $cleared nets' wires removed"
-        close $handle
-    }
-    error "the router stopped three times on pins without access points"
-}
-
 if {$rerouted || $left_by_routing || [check_antennas]} {
-    route_with_access_retry $route_args
+    detailed_route {*}$route_args
     # One antenna round, whose repair may take three passes (run 13's first round left three nets
     # after one pass).
     for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
         global_route -start_incremental
         repair_antennas $diode_cell -iterations 3 -ratio_margin 10
         global_route -end_incremental
-        route_with_access_retry $route_args
+        detailed_route {*}$route_args
     }
     set violations [route_violations $build/reports/${to}_route_drc.rpt]
 } else {
