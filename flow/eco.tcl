@@ -274,10 +274,14 @@ repair_design
 # leaves (run 15's second round: 6 and 13 found, 18 and 10 pins over in sign-off): a routed net to
 # an SRAM address driver with 270 fF on a flip-flop, a scan-enable branch with 229 fF on a drive-1
 # buffer 1,100 um from its loads, SRAM read-data pins a few fF over the macro's 27.6 fF. Each net
-# whose driver or load has over 90% of its slew or capacitance limit at either corner gets a buffer
-# beside its driver, which then drives the routed wire and every load. Clock nets and nets driven by
-# a port are left to the clock steps and reported.
-set electrical_ratio 0.9
+# whose driver or load is over its slew or capacitance limit at either corner gets a buffer beside
+# its driver, which then drives the routed wire and every load. Clock nets and nets driven by a port
+# are left to the clock steps and reported. Only nets over their limits are taken: at 90% of
+# the limits the step took 73 nets, and the rerouted net of one buffer, 12 um from
+# u_config.g_cavity[7].fwd_cal_i_value[1], led the router's third pass to rip up that flip-flop's
+# reset net, whose RESET_B pin then had no access point (DRT-1231; run 16's first tries, with or
+# without padding around the new cells).
+set electrical_ratio 1.0
 proc near_limit_nets {ratio} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits -digits 4
