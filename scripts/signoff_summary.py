@@ -18,9 +18,12 @@ def main():
     print()
     print(f"{'kind':<8} {'mode':<6} {'corner':<14} {'worst ns':>9} {'missed endpoints':>17} {'sum of misses ns':>17}")
     for item in checks["slack"]["items"]:
-        kind, mode, corner = item["name"].split("/")
-        if kind not in ("setup", "hold"):
+        parts = item["name"].split("/")
+        # Items of other shapes (pending rows, for one) are listed below with every item that
+        # did not pass.
+        if len(parts) != 3 or parts[0] not in ("setup", "hold"):
             continue
+        kind, mode, corner = parts
         match = re.match(r"(-?[0-9.e+-]+) ns", item["text"])
         if not match:
             sys.exit(f"unparsed slack item: {item['text']}")
