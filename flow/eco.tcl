@@ -394,6 +394,22 @@ foreach name [dict keys $changed] {
 }
 global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
 
+# Nets that have lost their wires some other way also need the router: the timing repair's pin swaps
+# and the sizing of clock buffers leave nets without wires that the list above never sees. In run
+# 18's third round the list held no routed net, the router was skipped, and 13 nets (the swapped
+# inputs of _078220_, two of its fan-in nets, clock nets of the resized buffers) reached sign-off
+# unrouted.
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        incr count
+    }
+    return $count
+}
+set unrouted [unrouted_nets]
+
 # ROUTING
 # The router here also clears the markers that the routing stage's four passes left (3,695 after
 # the fourth pass of run 13, falling by an order of magnitude from the third), so it gets up to 24
@@ -403,9 +419,9 @@ set route_end_iteration 24
 set left_by_routing [route_violations $previous_drc]
 set route_args [route_args $build/reports/${to}_route_drc.rpt]
 set handle [open $report_file a]
-puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted"
+puts $handle "cells_changed [dict size $changed] nets_rerouted $rerouted nets_without_wires $unrouted"
 close $handle
-if {$rerouted || $left_by_routing || [check_antennas]} {
+if {$rerouted || $unrouted || $left_by_routing || [check_antennas]} {
     detailed_route {*}$route_args
     # One antenna round, whose repair may take three passes (run 13's first round left three nets
     # after one pass).
@@ -422,6 +438,10 @@ if {$rerouted || $left_by_routing || [check_antennas]} {
     set violations [route_violations $previous_drc]
 }
 check_antennas -report_file $build/reports/${to}_antennas.rpt
+set unrouted [unrouted_nets]
+if {$unrouted} {
+    error "$unrouted nets have no wires after the round's routing"
+}
 
 # FILL
 filler_placement $filler_cells
