@@ -82,22 +82,23 @@ R4     Pass on the RTL: in ``quench`` the tripped cavity's drive and piezo table
        table. Same run.
 R5     Pass on the RTL: ``reset_rf`` and ``reset_diag`` apply each reset alone under back-pressure,
        check the outputs during it, and make an access in the first accepted cycle after it. Same
-       run. The sign-off crossings check passes on the routed netlist (8 of 8 items, runs 13 and 15
-       of the run table, full sign-off).
+       run. The sign-off crossings check passes on the routed netlist (8 of 8 items, runs 13, 15
+       and 17 of the run table, full sign-off).
 R6     Placed design only: every one of the 154 limited pins has its own drive-8 driver, at most
        8.06 um away (``make check-floorplan`` on the CI run of 1e629ef), and the worst slew at those
        pins is 0.095 ns against the derived 0.15 ns (commit 93254c8, run 3 in the run table).
-       Routed design (runs 13 and 15, extracted parasitics): the flow's final timing report finds
-       0.075 ns at worst over the 154 pins (``u_drive_0.u_sram/addr1[1]``), against the derived
-       0.15 ns. Sign-off electrical holds these pins to the SDC's design-wide 1.5 ns, which they
-       meet; its failures in both runs are on other pins (see the run record).
+       Routed design (runs 13, 15 and 17, extracted parasitics): the flow's final timing report
+       finds 0.075 ns at worst over the 154 pins (``u_drive_0.u_sram/addr1[1]``), against the
+       derived 0.15 ns. Sign-off electrical holds these pins to the SDC's design-wide 1.5 ns,
+       which they meet; its failures in runs 13 and 15 are on other pins, and run 17 has none
+       (see the run records).
 R7     Placed design only: the floorplan check finds channels of at least 60 um on both sides of
        every SRAM and both rows 40 um off their edges (CI run of 1e629ef; run 3 found 59.73 um before
        the macro stage asked for 0.5 um more). The global-route probe of run 1 had no overflow.
        Routed design (run 13): global routing without overflow; detailed routing left 197 markers
        after its five passes and none after the ECO stage's router; sign-off routing (every net
        routed, no open or short) and LVS (every pin of every instance, the SRAMs' read-port pins
-       included, on its database net) pass, in run 15 as well.
+       included, on its database net) pass, in runs 15 and 17 as well.
 R8     Pass on the RTL: ``timeout`` trips cavities 0 and 1 by the timeout in the swapped rotation
        (pulse words 1064 and 1065), all eight at once with an idle cycle per rotation (one event,
        mask 0xff), a cavity 100 words after its samples stop, and none for gaps under the limit.

@@ -52,6 +52,16 @@ of each run that decided something is in the file named in the last column.
 15  342821b      as 14, clock      full sign-off  -0.009     -0.009    +0.049   0         0      826,617    ``first_full_pass.rst``
                  buffers in        (both modes,                                 (ff)
                  clusters          3 corners)
+16  477cb72 to   three ECO         ECO router     n/a        n/a       n/a      0         n/a    n/a        ``eco_closure.rst``
+    d7df467      rounds, port and  (DRT-1231,
+                 electrical steps  stopped)
+17  c18e60c      third round on    full sign-off  +0.014     0.000     +0.047   0         0      826,793    ``eco_closure.rst``
+                 run 15's          (both modes,                                 (ff)
+                 database          3 corners)
+18  c18e60c      three rounds      sign-off       +0.081     0.000     +0.051   0         n/a    n/a        ``eco_closure.rst``
+                 from run 13's     (parasitics    (flow)               (ff,
+                 fill              failed;                             flow)
+                                   stopped)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

@@ -3,16 +3,16 @@ cavity_feedforward,bench_cycles,139541
 cavity_feedforward,bench_samples_per_cycle,1
 cavity_feedforward,bench_trip_latency_cycles,11
 cavity_feedforward,bench_update_cycles,1064
-cavity_feedforward,cell_area_um2,826617
+cavity_feedforward,cell_area_um2,826793
 cavity_feedforward,core_area_um2,5.57356e+06
 cavity_feedforward,die_area_um2,5.67886e+06
 cavity_feedforward,excepted_endpoints,7532
 cavity_feedforward,exceptions,16
-cavity_feedforward,hold_slack_ns,0.049395
+cavity_feedforward,hold_slack_ns,0.047254
 cavity_feedforward,max_delays_ns,37.307
 cavity_feedforward,period_ns,12.307
-cavity_feedforward,power_mw,164.866
-cavity_feedforward,setup_slack_ns,-0.008598
+cavity_feedforward,power_mw,164.887
+cavity_feedforward,setup_slack_ns,0.013966
 cavity_feedforward,synth_cells,84834
 cavity_feedforward,timed_endpoints,48978
-cavity_feedforward,wire_length_um,5.70085e+06
+cavity_feedforward,wire_length_um,5.70001e+06
