@@ -62,6 +62,9 @@ of each run that decided something is in the file named in the last column.
                  from run 13's     (parasitics    (flow)               (ff,
                  fill              failed;                             flow)
                                    stopped)
+19  e2024bf      as 18, router     full sign-off  -0.012     -0.012    +0.051   0         see    n/a           ``eco_closure.rst``
+                 for nets without  (both modes,   (flow)     (flow)    (ff,              record
+                 wires             3 corners)                          flow)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

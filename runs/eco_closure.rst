@@ -179,3 +179,32 @@ wires it removes itself, so the list was empty. The run was stopped
 during DRC. Commit e2024bf runs the router whenever a net has no wires and stops a round that
 leaves one without wires.
 
+
+Run 19: three rounds from run 13's filled database, router for wireless nets
+----------------------------------------------------------------------------
+
+Run 19 is ``make handoff final-timing`` of commit e2024bf (8 threads) on run 13's filled database,
+so all three rounds ran with the committed script, then ``make signoff`` (14 threads).
+
+=============================================  ============  ============  ============  ============
+stage (flow's own figures)                     ss setup WNS  ss setup TNS  ss hold WNS   ff hold WNS
+=============================================  ============  ============  ============  ============
+routed, extracted, before round one            -1.014        -8.695        -0.035        -0.088
+round one, extracted                           -0.144        -0.144        +0.204        +0.018
+round two, extracted                           +0.050        0.000         +0.204        +0.051
+round three: repair estimate                   +0.076        0.000         n/a           n/a
+final, extracted                               -0.012        -0.012        +0.204        +0.051
+=============================================  ============  ============  ============  ============
+
+Rounds one and two made the same changes as run 18's. In round three the timing repair swapped
+the inputs of ``_078220_`` and cloned a buffer on the filter path, which left 13 nets without wires;
+the router now ran (180 markers in its first pass, 0 at the end) and no net was left without wires.
+The repair's estimate of +0.076 ns on the filter loop (``u_link.sample_cavity[1]`` to
+``u_estimator.probe_i_value[10]``) came out at -0.012 ns once routed and extracted: the new nets
+had no parasitics when the repair judged them, and their routes added 88 ps.
+
+Its sign-off (``make signoff``, 14 threads, pending list empty) failed one item, setup in func mode
+at ss (the flow's final report: -0.012 ns on the filter loop); every other check that had finished
+when this record was written passed: parasitics (every loaded net annotated), electrical, clocks,
+routing, antenna, IR drop, power, LVS, crossings, equivalence and the benches. DRC was still running
+then, and the project's own checks had not run; the run was stopped with the session.
