@@ -62,9 +62,9 @@ of each run that decided something is in the file named in the last column.
                  from run 13's     (parasitics    (flow)               (ff,
                  fill              failed;                             flow)
                                    stopped)
-19  e2024bf      as 18, router     full sign-off  -0.012     -0.012    +0.051   0         see    n/a           ``eco_closure.rst``
-                 for nets without  (both modes,   (flow)     (flow)    (ff,              record
-                 wires             3 corners)                          flow)
+19  e2024bf      as 18, router     full sign-off  -0.011     -0.011    +0.049   0         0      n/a           ``eco_closure.rst``
+                 for nets without  (both modes,                                 (ff)
+                 wires             3 corners)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

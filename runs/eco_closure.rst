@@ -203,8 +203,9 @@ The repair's estimate of +0.076 ns on the filter loop (``u_link.sample_cavity[1]
 ``u_estimator.probe_i_value[10]``) came out at -0.012 ns once routed and extracted: the new nets
 had no parasitics when the repair judged them, and their routes added 88 ps.
 
-Its sign-off (``make signoff``, 14 threads, pending list empty) failed one item, setup in func mode
-at ss (the flow's final report: -0.012 ns on the filter loop); every other check that had finished
-when this record was written passed: parasitics (every loaded net annotated), electrical, clocks,
-routing, antenna, IR drop, power, LVS, crossings, equivalence and the benches. DRC was still running
-then, and the project's own checks had not run; the run was stopped with the session.
+Its sign-off (``make signoff``, 14 threads, pending list empty, 49 minutes) ended FAIL on one
+item: setup in func mode at ss, -0.011 ns on 1 of 20,561 endpoints (the filter loop). The other 28
+checks pass, among them parasitics (every loaded net annotated), electrical, clocks, routing,
+antenna, IR drop, power, LVS and DRC (0 markers) (``runs/run19/signoff_checks.txt``,
+``runs/run19/signoff_summary.txt``). Hold is +0.205, +0.052 and +0.049 ns at ss, tt and ff. The
+project's own checks on its netlist had not finished when this record was written.
