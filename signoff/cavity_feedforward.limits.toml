@@ -100,3 +100,9 @@ max = 1200
 [[goal]]
 figure = "bench_trip_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 46% starting utilization of the frozen netlist gives a core of
+# 3337.30 x 1670.08 um and a die of 3356.62 x 1691.84 um (5,678,864 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 5679000
