@@ -451,14 +451,17 @@ Physical plan
 
 The outline, the SRAM rows and the channels below are derived from the synthesis of the full RTL at
 its default ``ESTIMATOR_WIDTH`` of 14 (``make synth``, ORFS with the approved cells,
-``ABC_AREA = 1``, an empty adder map and ``-noabc``): 84,834 standard cells of 569,610 um2. The flow
-scripts recompute every figure from the netlist, so they follow the design as it changes.
+``ABC_AREA = 1``, an empty adder map and ``-noabc``): 84,834 standard cells of 569,610 um2. The
+outline was fixed at RTL freeze (bd1a643) from that netlist, and the floorplan stage takes it as the
+figures below. Later netlists keep it and report their own starting utilization, which the floorplan
+check holds within 2 points of 46%. The rows, channels and pins are still placed from the netlist.
 
 Floorplan
 ^^^^^^^^^
 
-The core is a 2:1 rectangle, long axis east-west, at 46% starting utilization: the synthesized
-standard-cell area plus the seven SRAMs (7 x 683.1 x 416.54 um = 1,991,769 um2) over the core area.
+The core is a 2:1 rectangle, long axis east-west, at 46% starting utilization of the frozen netlist:
+its standard-cell area plus the seven SRAMs (7 x 683.1 x 416.54 um = 1,991,769 um2) over the core
+area. The die is 5,678,864 um2.
 
 ==============================  ==================================================
 figure                          value

@@ -7,8 +7,10 @@ source $platform/setRC.tcl
 read_constraints $root/constraints/func.sdc 1_synth
 
 # OUTLINE
-# The core is 2:1, long axis east-west, at the starting utilization of the synthesized cells and SRAMs.
-set utilization [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILIZATION) : 46.0}]
+# The outline was fixed at RTL freeze: 46% starting utilization of the frozen netlist's cells and
+# SRAMs on a 2:1 core, long axis east-west. Later netlists keep it, so the chip's plan stays put.
+set core_width 3337.30
+set core_height 1670.08
 set cell_area 0.0
 set sram_area 0.0
 set sram_count 0
@@ -25,13 +27,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$sram_count != 7} {
     error "expected 7 SRAMs in the netlist, found $sram_count"
 }
+set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]
 
 set site_width 0.46
 set row_height 2.72
-set core_area [expr {($cell_area + $sram_area) / ($utilization / 100.0)}]
-set core_width [expr {ceil(sqrt(2.0 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
 # Four SRAMs and five channels must fit along the north edge.
 set sram_width 683.1
 set sram_height 416.54

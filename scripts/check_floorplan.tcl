@@ -37,10 +37,14 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 set start [expr {([dict get $settings standard_cell_area_um2] + [dict get $settings sram_area_um2]) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0)) * 100.0}]
-if {abs([dict get $settings utilization_pct] - 46.0) > 1e-6} {
-    fail "floorplan utilization setting is [dict get $settings utilization_pct]%, not 46%"
-} elseif {abs($start - 46.0) > 0.5} {
-    fail [format "starting utilization %.2f%% differs from 46%%" $start]
+set outline [list [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $die_x1 $die_y1]
+if {[lmap value $outline {format %.2f $value}] ne {3337.30 1670.08 3356.62 1691.84}} {
+    fail [format "outline core %.2f x %.2f um, die %.2f x %.2f um differs from the frozen one" {*}$outline]
+} else {
+    pass [format "outline core %.2f x %.2f um, die %.2f x %.2f um as frozen" {*}$outline]
+}
+if {abs($start - 46.0) > 2.0} {
+    fail [format "starting utilization %.2f%% is over 2 points from the frozen 46%%" $start]
 } else {
     pass [format "starting utilization %.2f%%" $start]
 }
