@@ -70,6 +70,7 @@ module cavity_feedforward #(
     // LINK STAGE
     logic                   sample_valid;
     logic [2:0]             sample_cavity;
+    logic [7:0]             sample_select;
     logic [15:0]            probe_i;
     logic [15:0]            probe_q;
     logic [15:0]            forward_i;
@@ -109,6 +110,7 @@ module cavity_feedforward #(
         .learning_busy  (learning_busy),
         .sample_valid   (sample_valid),
         .sample_cavity  (sample_cavity),
+        .sample_select  (sample_select),
         .probe_i        (probe_i),
         .probe_q        (probe_q),
         .forward_i      (forward_i),
@@ -240,6 +242,7 @@ module cavity_feedforward #(
         .test_enable               (scan_en),
         .sample_valid              (sample_valid),
         .sample_cavity             (sample_cavity),
+        .sample_select             (sample_select),
         .probe_i                   (probe_i),
         .probe_q                   (probe_q),
         .forward_i                 (forward_i),

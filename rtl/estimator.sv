@@ -9,6 +9,7 @@ module estimator #(
 
     input  logic                         sample_valid,
     input  logic [2:0]                   sample_cavity,
+    input  logic [7:0]                   sample_select,      // one-hot of sample_cavity
     input  logic [15:0]                  probe_i,
     input  logic [15:0]                  probe_q,
     input  logic [15:0]                  forward_i,
@@ -162,11 +163,24 @@ module estimator #(
     logic [7:0]                       state_enable;
     logic [7:0]                       state_clk;
 
-    assign channel_input = {forward_q, forward_i, probe_q, probe_i};
-    assign channel_shift = {forward_shift[sample_cavity], forward_shift[sample_cavity],
-                            probe_shift[sample_cavity], probe_shift[sample_cavity]};
+    logic [2:0]                       forward_selected;
+    logic [2:0]                       probe_selected;
 
-    assign state_selected = state_bank[sample_cavity];
+    assign channel_input = {forward_q, forward_i, probe_q, probe_i};
+    assign channel_shift = {forward_selected, forward_selected, probe_selected, probe_selected};
+
+    // The cavity's state and shifts are picked by the one-hot link register rather than by decoding
+    // sample_cavity, since this select starts the filter loop, the longest path at the slow corner.
+    always_comb begin
+        state_selected   = '0;
+        forward_selected = '0;
+        probe_selected   = '0;
+        for (int cavity = 0; cavity < 8; cavity++) begin
+            state_selected   = state_selected | ({(4*STATE_WIDTH){sample_select[cavity]}} & state_bank[cavity]);
+            forward_selected = forward_selected | ({3{sample_select[cavity]}} & forward_shift[cavity]);
+            probe_selected   = probe_selected | ({3{sample_select[cavity]}} & probe_shift[cavity]);
+        end
+    end
 
     for (genvar channel = 0; channel < 4; channel++) begin : g_channel
         logic signed [WIDTH-1:0]       scaled;
@@ -197,7 +211,7 @@ module estimator #(
     for (genvar cavity = 0; cavity < 8; cavity++) begin : g_state
         logic [4*STATE_WIDTH-1:0] state;
 
-        assign state_enable[cavity] = sample_valid && sample_cavity == 3'(cavity);
+        assign state_enable[cavity] = sample_valid && sample_select[cavity];
         assign state_bank[cavity]   = state;
 
         clock_gate u_state_gate (

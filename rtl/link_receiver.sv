@@ -19,6 +19,7 @@ module link_receiver (
     // sample in the link registers
     output logic        sample_valid,
     output logic [2:0]  sample_cavity,
+    output logic [7:0]  sample_select,     // one-hot of sample_cavity
     output logic [15:0] probe_i,
     output logic [15:0] probe_q,
     output logic [15:0] forward_i,
@@ -75,6 +76,7 @@ module link_receiver (
 
     always_ff @(posedge clk) begin
         sample_cavity <= link_cavity;
+        sample_select <= 8'd1 << link_cavity;
         probe_i       <= link_probe_i;
         probe_q       <= link_probe_q;
         forward_i     <= link_forward_i;
