@@ -76,9 +76,10 @@ proc insert_buffer_at {label cell net iterms type x y} {
 # ungated registers' mean gets a delay buffer instead.
 set clock_sink_slew_limit 0.22
 set early_limit 0.4
-# The routing of a round moved its setup slack by up to 28 ps (run 15's second round: +0.018 ns
-# repaired, -0.010 ns routed), so setup is repaired with a margin.
-set setup_margin 0.05
+# Setup is repaired with a margin of the largest gap seen between the repair's estimate and the
+# extracted result, plus the 0.05 ns aimed at for sign-off: run 19's third round estimated +0.076 ns
+# on the filter loop, which extracted at -0.012 ns after routing (88 ps).
+set setup_margin 0.14
 set cluster_reach 50000
 set cluster_size 8
 proc worst_slew {pin} {
