@@ -161,14 +161,21 @@ $(BUILD_DIR)/reports/final_timing.txt: $(call stamp,flow/final_timing.tcl) $(BUI
 	done
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty for each corner, netlist, SPEF for each corner and the SDC.
-HANDOFF := $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc \
-	$(foreach corner,$(CORNERS),$(BUILD_DIR)/final.$(corner).spef $(BUILD_DIR)/cavity_feedforward_$(LIBRARY_$(corner)).lib)
+# Chip integration takes one folder: GDS, abstract LEF, netlist, the SDC of each mode, Liberty and
+# SPEF for each corner, and the approved-cell list with its check.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/cavity_feedforward,.gds .lef .v _func.sdc _shift.sdc) \
+	$(foreach corner,$(CORNERS),$(addprefix $(HANDOFF_DIR)/cavity_feedforward_$(LIBRARY_$(corner)),.lib .spef)) \
+	$(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/check_cells.py
+HANDOFF := $(HANDOFF_FILES) $(HANDOFF_DIR)/MD5SUMS
 
 gds: $(BUILD_DIR)/final.gds
 handoff: $(HANDOFF)
 
+# Every target here is removed before it is written: a build folder put together from another
+# build's files by hard links would otherwise be written through into that build.
 $(BUILD_DIR)/final.gds: scripts/stream_gds.py $(BUILD_DIR)/final.def $(VIEWS)
+	rm -f $@
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD_DIR)/final.def --top cavity_feedforward \
 		--tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -178,16 +185,111 @@ $(BUILD_DIR)/final.gds: scripts/stream_gds.py $(BUILD_DIR)/final.def $(VIEWS)
 		--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 		--out $@ 2>&1 | tee $(BUILD_DIR)/logs/stream_gds.log
 
-# The timing views are written without the SDC's driving cells, which the chip top supplies.
+# The timing views are written without the SDC's driving cells and output load, which the chip top
+# supplies. With the load in, run 19's clock-to-output tables already held it and the chip top added
+# its own, so every output came out 0.02 to 0.10 ns late at ss.
 $(BUILD_DIR)/view_constraints.sdc: constraints/func.sdc
-	grep -v '^set_driving_cell' $< > $@
+	rm -f $@
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
 define timing_view
 $(BUILD_DIR)/cavity_feedforward_$(LIBRARY_$(1)).lib: $(call stamp,flow/views.tcl) $(BUILD_DIR)/final.odb \
 		$(BUILD_DIR)/final.$(1).spef $(BUILD_DIR)/view_constraints.sdc $(STAGE_COMMON)
+	rm -f $$@
 	VIEW_CORNER=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/view_$(1).log
 endef
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
+
+define handoff_copy
+$(HANDOFF_DIR)/$(2): $(1)
+	mkdir -p $$(@D)
+	rm -f $$@
+	cp $$< $$@
+endef
+$(eval $(call handoff_copy,$(BUILD_DIR)/final.gds,cavity_feedforward.gds))
+$(eval $(call handoff_copy,$(BUILD_DIR)/final.v,cavity_feedforward.v))
+$(eval $(call handoff_copy,flow/approved_cells.txt,approved_cells.txt))
+$(eval $(call handoff_copy,scripts/check_cells.py,check_cells.py))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(BUILD_DIR)/final.$(corner).spef,cavity_feedforward_$(LIBRARY_$(corner)).spef)))
+
+# The supplies leave write_timing_model as plain inputs; the hand-off copy makes them pg_pins.
+$(HANDOFF_DIR)/cavity_feedforward_%.lib: scripts/handoff_liberty.py $(BUILD_DIR)/cavity_feedforward_%.lib
+	mkdir -p $(@D)
+	rm -f $@
+	$(PYTHON) scripts/handoff_liberty.py $(BUILD_DIR)/cavity_feedforward_$*.lib --out $@
+
+$(HANDOFF_DIR)/cavity_feedforward.lef: scripts/handoff_lef.py $(BUILD_DIR)/final.odb
+	mkdir -p $(@D) $(BUILD_DIR)/logs
+	rm -f $@
+	openroad -python -no_splash -exit -threads $(NUM_CORES) scripts/handoff_lef.py --db $(BUILD_DIR)/final.odb \
+		--clock clk_rf --clock clk_diag --out $@ 2>&1 | tee $(BUILD_DIR)/logs/handoff_lef.log
+
+$(HANDOFF_DIR)/cavity_feedforward_%.sdc: flow/handoff_sdc.tcl constraints/%.sdc $(BUILD_DIR)/final.odb \
+		flow/common.tcl flow/checks.tcl
+	mkdir -p $(@D) $(BUILD_DIR)/logs
+	rm -f $@
+	HANDOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD_DIR)/logs/handoff_sdc_$*.log
+
+$(HANDOFF_DIR)/MD5SUMS: $(HANDOFF_FILES)
+	rm -f $@
+	cd $(@D) && md5sum $(notdir $^) > $(notdir $@).tmp && mv $(notdir $@).tmp $(notdir $@)
+
+# READ-BACK
+# The views as chip integration reads them: LEF against GDS pins, LEF against Liberty pins, a chip
+# top built on the LEF and Liberty and timed against the flat block at each corner, and the cell
+# check on a chip netlist. Each comparison first has to refuse a broken copy of its input.
+READBACK_DIR := $(BUILD_DIR)/handoff_readback
+HANDOFF_TOLERANCE ?= 0.010
+HANDOFF_LIBS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/cavity_feedforward_$(LIBRARY_$(corner)).lib)
+CORNER_LIBRARIES := $(foreach corner,$(CORNERS),$(corner):$(LIBRARY_$(corner)))
+TIMING_ENV = BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+MODEL_ENV = $(TIMING_ENV) TIMING_SIDE=model TIMING_LEF=$(HANDOFF_DIR)/cavity_feedforward.lef \
+	TIMING_TOP=$(READBACK_DIR)/chip_top.v
+
+handoff-readback: $(HANDOFF)
+	rm -rf $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)
+	$(PYTHON) scripts/handoff_bad_views.py --lef $(HANDOFF_DIR)/cavity_feedforward.lef \
+		--liberty $(HANDOFF_DIR)/cavity_feedforward_tt_025C_1v80.lib --out-dir $(READBACK_DIR)/broken
+	$(PYTHON) scripts/handoff_wrapper.py --expect-fail --lef $(READBACK_DIR)/broken/moved_pin.lef \
+		$(addprefix --liberty ,$(HANDOFF_LIBS)) 2>&1 | tee $(READBACK_DIR)/names_broken.log
+	$(PYTHON) scripts/handoff_wrapper.py --lef $(HANDOFF_DIR)/cavity_feedforward.lef \
+		$(addprefix --liberty ,$(HANDOFF_LIBS)) --out $(READBACK_DIR)/chip_top.v 2>&1 | tee $(READBACK_DIR)/names.log
+	$(KLAYOUT_PYTHON) scripts/handoff_pins.py --expect-fail --lef $(READBACK_DIR)/broken/moved_pin.lef \
+		--gds $(HANDOFF_DIR)/cavity_feedforward.gds 2>&1 | tee $(READBACK_DIR)/pins_broken.log
+	$(KLAYOUT_PYTHON) scripts/handoff_pins.py --lef $(HANDOFF_DIR)/cavity_feedforward.lef \
+		--gds $(HANDOFF_DIR)/cavity_feedforward.gds 2>&1 | tee $(READBACK_DIR)/pins.log
+	for corner in $(CORNERS); do \
+		$(TIMING_ENV) TIMING_SIDE=flat TIMING_CORNER=$$corner TIMING_OUT=$(READBACK_DIR)/flat_$$corner.tsv \
+			$(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_DIR)/flat_$$corner.log 2>&1; \
+	done
+	$(MODEL_ENV) TIMING_CORNER=tt TIMING_LIBERTY=$(READBACK_DIR)/broken/cavity_feedforward_tt_025C_1v80.lib \
+		TIMING_OUT=$(READBACK_DIR)/model_tt_broken.tsv $(OPENROAD) scripts/handoff_timing.tcl \
+		> $(READBACK_DIR)/model_tt_broken.log 2>&1
+	$(PYTHON) scripts/handoff_compare.py --expect-fail --label tt --tolerance $(HANDOFF_TOLERANCE) \
+		--flat $(READBACK_DIR)/flat_tt.tsv --model $(READBACK_DIR)/model_tt_broken.tsv 2>&1 | tee $(READBACK_DIR)/timing_broken.log
+	for pair in $(CORNER_LIBRARIES); do \
+		$(MODEL_ENV) TIMING_CORNER=$${pair%%:*} TIMING_LIBERTY=$(HANDOFF_DIR)/cavity_feedforward_$${pair#*:}.lib \
+			TIMING_OUT=$(READBACK_DIR)/model_$${pair%%:*}.tsv $(OPENROAD) scripts/handoff_timing.tcl \
+			> $(READBACK_DIR)/model_$${pair%%:*}.log 2>&1; \
+	done
+	status=0; \
+	for corner in $(CORNERS); do \
+		$(PYTHON) scripts/handoff_compare.py --label $$corner --tolerance $(HANDOFF_TOLERANCE) \
+			--flat $(READBACK_DIR)/flat_$$corner.tsv --model $(READBACK_DIR)/model_$$corner.tsv \
+			> $(READBACK_DIR)/timing_$$corner.log 2>&1 || status=1; \
+		cat $(READBACK_DIR)/timing_$$corner.log; \
+	done; \
+	exit $$status
+	$(PYTHON) scripts/handoff_bad_views.py --netlist $(READBACK_DIR)/chip_top.v --out-dir $(READBACK_DIR)/broken
+	cat $(READBACK_DIR)/broken/chip_latch.v $(HANDOFF_DIR)/cavity_feedforward.v > $(READBACK_DIR)/chip_latch.v
+	cat $(READBACK_DIR)/chip_top.v $(HANDOFF_DIR)/cavity_feedforward.v > $(READBACK_DIR)/chip.v
+	cd $(HANDOFF_DIR) && $(PYTHON) check_cells.py --approved approved_cells.txt --expect-fail \
+		$(READBACK_DIR)/chip_latch.v 2>&1 | tee $(READBACK_DIR)/cells_broken.log
+	cd $(HANDOFF_DIR) && $(PYTHON) check_cells.py --approved approved_cells.txt \
+		$(READBACK_DIR)/chip.v 2>&1 | tee $(READBACK_DIR)/cells.log
+
+.PHONY: handoff-readback
 
 # SIGN-OFF
 # Every stage from synthesis up, then sign-off and the project's own checks on the final netlist:

@@ -1,53 +1,99 @@
 Cavity feedforward: chip integration notes
 ==========================================
 
-``cavity_feedforward`` is a flat hard block of about 3.35 x 1.69 mm on sky130A, with seven
+``cavity_feedforward`` is a flat hard block of 3356.62 x 1691.84 um on sky130A, with seven
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Signals use met1 to met4 only. met5 carries the
-block's supply straps, which join the chip grid at the die edge. These notes give what the chip top
-must provide and what it may assume, and the flow stages that build the block up to detailed
-placement. The physical plan itself is derived in *Cavity estimation and adaptive feedforward:
-specification* (Physical plan).
+block's supply straps, which join the chip grid at the west and east die edges. These notes give
+what the chip top must provide and what it may assume, the views that it receives, and the flow
+stages that build the block. The physical plan itself is derived in *Cavity estimation and adaptive
+feedforward: specification* (Physical plan).
 
-Supplies
---------
+Figures marked "run 19" come from run 19 (commit e2024bf), the last full build at the time of
+writing. They move with every rebuild and are to be read again from the next one.
 
-The block has one supply pair, ``vccd1`` and ``vssd1`` (1.8 V), the names that the SRAM rings use.
-Standard cells and SRAMs share them.
+Hand-off views
+--------------
 
-* The met5 straps run east-west over the full die width, 3.0 um wide, one of each net every 200 um,
-  and end on the west and east die edges. Their ends are the block's supply pins.
-* The chip grid must feed every strap at both ends. The block has no other supply pin, and its IR
-  analysis assumes feeds only there.
-* met4 straps (1.6 um every 55.2 um) and the met1 rails stay inside the block. The SRAM rings are on
-  met4 and reach met5 through vias where the straps cross them.
+``make handoff`` writes every view of the final database into ``handoff/`` in the build folder:
 
-Clocks
-------
+===================================================  ================================================
+file                                                 content
+===================================================  ================================================
+``cavity_feedforward.gds``                           layout streamed with KLayout from the final DEF,
+                                                     with the kit's cell and SRAM layouts
+``cavity_feedforward.lef``                           abstract: pins, supply straps, obstructions
+``cavity_feedforward.v``                             routed netlist, without fill and tap cells
+``cavity_feedforward_func.sdc``                      functional mode as the flow resolved it
+``cavity_feedforward_shift.sdc``                     scan shift mode as the flow resolved it
+``cavity_feedforward_<corner>.lib``                  timing model, functional mode, one per corner
+``cavity_feedforward_<corner>.spef``                 extracted parasitics, one per corner
+``approved_cells.txt``, ``check_cells.py``           approved-cell list and its check
+``MD5SUMS``                                          checksums of the files above
+===================================================  ================================================
 
-==============  ==========  ========================================  ==================
-clock           period      source                                    pin
-==============  ==========  ========================================  ==================
-``clk_rf``      12.307 ns   chip clock tree, 1.3 GHz / 16             south edge, met2
-``clk_diag``    16.0 ns     chip clock tree, asynchronous to clk_rf   south edge, met2
-==============  ==========  ========================================  ==================
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Their SPEF is extracted with the kit's
+maximum, nominal and minimum interconnect rules respectively.
 
-Both clock pins sit at the east end of the south-west pin group, nearest the SRAMs. The block builds
-its own trees. Port budgets count from the mean clock arrival at the block's registers, so the chip
-must deliver the clocks to the pins with the insertion delay that it has to the neighbouring blocks
-and leave the rest to the port budgets below. The only crossings between the clocks are inside the
-block (the diagnostics FIFO) and are bounded there. The tester runs both clocks at 50 ns in shift
-mode.
+* The LEF gives every signal pin on its edge and layer, with the gate and diffusion area that the
+  pin sees inside the block (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``). The clock pins are
+  ``USE CLOCK``. Each met5 strap of ``vccd1`` and ``vssd1`` that runs from the west to the east edge
+  is a pin over its full length. li1 and met1 to met4 are obstructed over the whole block. On met5
+  only the four partial straps of the SRAM grids are obstructions, so met5 is free between the
+  straps.
+* The SDC files are resolved, so they need nothing but the netlist and its libraries. Each port
+  budget refers to the clock pin of a register at the mean clock arrival
+  (``u_learning.x_q[7]$_DFF_P_/CLK`` for ``clk_rf`` and ``u_diag.u_fifo.tdata[59]$_DFFE_PN0P_/CLK``
+  for ``clk_diag`` in run 19). The SRAM derates name the library of the flow's run-time SRAM view,
+  ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``.
+* The Liberty views model functional mode (``scan_en`` and ``test_mode`` at 0). They were written
+  without the SDC's driving cells, output load, derates and uncertainty. Setup and hold are scalar
+  values against the rising edge of the clock pin and include the block's clock insertion delay.
+  Clock-to-output is a table over the load on the pin and is the late arrival only, so the chip's
+  hold check at a block output uses the late value. The supplies are ``pg_pin`` entries.
+* The scan pins carry no shift-mode arcs. The chip times shift mode flat, from the netlist, the
+  SPEF and the shift SDC.
 
-Resets ``rst_rf_n`` and ``rst_diag_n`` are asynchronous and active low. Each goes through a
-synchroniser in its own domain and reaches the other domain only as a synchronised request, so the
-chip may assert and release them at any time and either one alone. The SDC bounds each pin to its
-synchroniser stages at 5 ns and takes no hold check on them.
+``make handoff-readback`` reads the views back as chip integration would and is described in
+*Hand-off views: read-back of run 19*. On run 19 the LEF and GDS pins agree in name, layer and
+position, the LEF and the three Liberty views agree on every pin name and direction, and a chip top
+built on the LEF and Liberty times every port within 0.010 ns of the flat block at each corner.
+
+Pins
+----
+
+Signal pins are 1.0 um deep from the die edge, 0.30 um wide on met3 and 0.14 um wide on met2. Each
+group is spread evenly over its span on whole tracks. Positions are pin centres in run 19, in um
+from the block's origin (south-west corner).
+
+=====  =====  ====================================  ======  =====================  ==========
+edge   layer  pins                                  count   span                   pitch
+=====  =====  ====================================  ======  =====================  ==========
+west   met3   ``link_*``                            101     y 35.70 to 443.70      4.08
+west   met3   ``dac_in_valid``, ``dac_in_data``     257     y 585.14 to 1107.38    2.04
+west   met3   ``drive_*``                           36      y 1250.86 to 1655.46   11.56
+east   met3   ``dac_out_valid``, ``dac_out_data``   257     y 585.14 to 1107.38    2.04
+north  met2   ``piezo_*``                           20      x 19.09 to 89.01       3.68
+north  met2   ``trip[7:0]``                         8       x 92.69 to 118.45      3.68
+north  met2   ``diag_*``                            67      x 122.13 to 365.01     3.68
+south  met2   ``scan_en``, ``test_mode``            2       x 31.51, 58.65         27.14
+south  met2   ``scan_in[15:0]``                     16      x 85.79 to 492.89      27.14
+south  met2   ``scan_out[15:0]``                    16      x 520.03 to 927.13     27.14
+south  met2   ``rst_diag_n``, ``clk_diag``,         4       x 954.27, 981.41,      27.14
+              ``rst_rf_n``, ``clk_rf``                      1008.55, 1035.69
+=====  =====  ====================================  ======  =====================  ==========
+
+The through-bus is in bit order, valid first, then data bits 0 to 255 from south to north, three
+met3 tracks apart. ``dac_out_*`` sits at exactly the heights of ``dac_in_*``, so the field
+controller and the DAC side can abut the block on the same met3 tracks. On the north edge, pins go
+in the order ``piezo_valid``, ``piezo_cavity``, ``piezo_value``, ``trip``, ``diag_tvalid``,
+``diag_tlast``, ``diag_tready``, ``diag_tdata`` from west to east; on the west edge each bus runs
+from bit 0 upwards.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival. Input delays and output delays are those of the locked
-limits; minimum delays are 0.
+Budgets count from the mean clock arrival at the block's registers. Input and output delays are
+those of the locked limits, and minimum delays are 0.
 
 ===============================  ======  =====  ==========  ==========================================
 ports                            dir     delay  clock       budget left in the block (setup)
@@ -63,12 +109,7 @@ ports                            dir     delay  clock       budget left in the b
 ``scan_in``, ``scan_out``        both    2.0    own chain   functional mode; 10.0 ns in shift mode
 ===============================  ======  =====  ==========  ==========================================
 
-Chains 0 to 14 (``scan_in[14:0]``, ``scan_out[14:0]``) shift on ``clk_rf`` and chain 15 on
-``clk_diag``. In functional mode ``scan_en`` and ``test_mode`` must be 0, in shift mode both 1. The
-SDC of each mode holds them there by case analysis.
-
-Drivers and loads
------------------
+The budgets hold for these drivers and loads, which the SDC of both modes sets:
 
 ==========================  =========================  ============================================
 ports                       SDC                        reason
@@ -84,27 +125,197 @@ outputs                     25 fF load                 about 100 um of met3 (21 
                                                        buffer (2.4 fF)
 ==========================  =========================  ============================================
 
-The block buffers every port itself (``buf_4``), so its pins present one buffer input each and drive
-from one buffer output each. The chip must keep the wire to each neighbour within about 100 um of
-met3, or give the block a larger load in its SDC.
+Every port connects to a buffer or register beside its pin. The Liberty views give each input's
+capacitance, and each output is driven by one cell. The chip must keep the wire to each neighbour
+within about 100 um of met3, or give the block a larger load in its SDC and time it again.
 
-Pin placement
--------------
+The Liberty views hold the same budgets in another form. An input's setup and hold are given at the
+clock pin, so they include the block's clock insertion delay, which the views also give as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (run 19, rising edge, in ns):
 
-===========  =====  ==================================================================================
-edge         layer  pins
-===========  =====  ==================================================================================
-west         met3   ``link_*`` below the middle band, ``drive_*`` above it, ``dac_in_*`` in it
-east         met3   ``dac_out_*``, at exactly the heights of ``dac_in_*``
-north        met2   ``piezo_*``, ``trip``, ``diag_*``, in the segment west of the first north SRAM
-south        met2   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, the resets, ``clk_diag``,
-                    ``clk_rf``, in the segment west of the first south SRAM
-===========  =====  ==================================================================================
+============  ======================  ======================  ======================
+clock         ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
+============  ======================  ======================  ======================
+``clk_rf``    3.867 to 5.706          2.206 to 3.187          1.460 to 2.072
+``clk_diag``  1.004 to 1.515          0.570 to 0.850          0.384 to 0.565
+============  ======================  ======================  ======================
 
-Pins are at least two tracks apart (1.36 um on met3, 0.92 um on met2). The through-bus is in bit
-order, valid first, then data bits 0 to 255 from south to north, spread on whole met3 tracks over
-the middle 90% of the band (three tracks, 2.04 um, at the present outline). The field controller
-and the DAC side can therefore abut the block on the same met3 tracks.
+An input of ``clk_rf`` at ss may therefore change up to 3.4 ns after the clock edge at the pin and
+must hold until about 3.5 ns after it (``link_valid``: setup -3.42 ns, hold +3.51 ns in run 19).
+The chip tree must deliver
+``clk_rf`` and ``clk_diag`` to the block's pins that much earlier than to the neighbouring
+registers, which is what a tree builder does when it takes the block's clock pin as a sink with
+this insertion delay. The constraint values do not depend on the input slew, since the views were
+written with ideal input slews. The chip should keep its slews into the block's inputs within
+those of the SDC's ``buf_4`` driver, or add margin.
+
+The chip applies its own derates to the block's arcs. The block was signed off with 0.95 and 1.05
+on cells and nets and 0.90 and 1.10 on the SRAMs.
+
+Clocks and resets
+-----------------
+
+==============  ==========  ========================================  ========================
+clock           period      source                                    pin capacitance (ss)
+==============  ==========  ========================================  ========================
+``clk_rf``      12.307 ns   chip clock tree, 1.3 GHz / 16             0.165 pF (run 19)
+``clk_diag``    16.0 ns     chip clock tree, asynchronous to clk_rf   0.172 pF (run 19)
+==============  ==========  ========================================  ========================
+
+The block builds its own trees. The only crossings between the clocks are inside the block (the
+diagnostics FIFO) and are bounded there. The tester runs both clocks at 50 ns in shift mode.
+
+``rst_rf_n`` and ``rst_diag_n`` are asynchronous and active low. Each goes through a synchroniser in
+its own domain only, which asserts at once and releases on the second rising edge of its clock, so
+both clocks must run for a release to take effect. A reset reaches the other domain only as a
+synchronised request that lasts 16 periods of its own clock. The SDC bounds each pin to its
+synchroniser stages at 5 ns and takes no hold check on it.
+
+=====================  ===========================================  =======================================
+during and after       ``rst_rf_n`` alone                           ``rst_diag_n`` alone
+=====================  ===========================================  =======================================
+link words             dropped; the first word taken is the one     accepted
+                       that the third edge after release takes
+``trip``               all 1, and held after release until          unchanged
+                       TRIP_CLEAR
+``drive_*``,           valid 0, values 0                            unchanged
+``piezo_*``
+``dac_out_valid``      0                                            unchanged
+``diag_tvalid``        a beat on the port stays until accepted;     0; the FIFO is emptied and held, and
+                       the FIFO is emptied                          records offered meanwhile are dropped
+                                                                    and counted
+registers              reset values (playback and learning off)     unchanged
+SRAM tables            kept                                         kept
+=====================  ===========================================  =======================================
+
+The resets may be asserted and released in any order and either one alone. At power-up we assert
+both while both clocks run, then release ``rst_diag_n`` first and ``rst_rf_n`` after it. Records
+offered while either side's request lasts (16 ``clk_rf`` periods, 197 ns, after ``rst_rf_n``, and
+16 ``clk_diag`` periods, 256 ns, after ``rst_diag_n``) are dropped and counted in DROP_COUNT, so the
+host should read and clear DROP_COUNT once both requests have ended. The amplifiers stay off until
+the host writes TRIP_CLEAR. The register-level detail is in *Cavity feedforward interface* (Resets).
+
+In ``test_mode`` each synchroniser passes its reset pin straight through, so the tester controls
+the resets directly.
+
+Scan
+----
+
+Every flop but the first stage of each synchroniser is a scan flop. There are 16 chains, each in one
+clock domain, so no lockup latch is needed. Run 19's chains (stitched in the placement of run 13,
+from which run 19's database descends, and listed in ``reports/scan_chains.txt``):
+
+=========  ============  ======================================  =========
+chains     clock         pins                                    flops
+=========  ============  ======================================  =========
+0 to 13    ``clk_rf``    ``scan_in[i]`` to ``scan_out[i]``       643 each
+14         ``clk_rf``    ``scan_in[14]`` to ``scan_out[14]``     644
+15         ``clk_diag``  ``scan_in[15]`` to ``scan_out[15]``     95
+=========  ============  ======================================  =========
+
+* In functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_out`` reads 0.
+* In shift mode both are 1, and the tester runs ``clk_rf`` and ``clk_diag`` at 20 MHz (50 ns).
+  ``scan_en`` also holds every clock gate open.
+* The shift SDC gives the scan pins 10 ns input and output delays against their own clocks and keeps
+  the functional budgets on the other ports. Run 19's sign-off in shift mode has setup slack of
+  +8.153, +10.229 and +11.075 ns and hold slack of +0.205, +0.052 and +0.049 ns at ss, tt and ff.
+* Capture cycles (``test_mode`` 1, ``scan_en`` 0) are not a mode of the SDC. The functional mode
+  times the same data paths at 12.307 ns, and the shift mode bounds the reset pins' direct paths at
+  20 ns.
+
+Power
+-----
+
+The block has one supply pair, ``vccd1`` and ``vssd1`` (1.8 V), the names that the SRAM rings use.
+Standard cells and SRAMs share them.
+
+* met5 straps, 3.0 um wide, run east-west over the full die width and end on the west and east die
+  edges. ``vccd1`` has 9 straps centred at y = 60.88 + 200 k um (k = 0 to 8) and ``vssd1`` 8 straps
+  at y = 160.88 + 200 k um (k = 0 to 7). The pitch is 200 um for each net, so the nets alternate
+  every 100 um.
+* met4 straps (1.6 um every 55.2 um) and the met1 rails stay inside the block. The SRAM rings are on
+  met4 and reach met5 through vias where the straps cross them.
+* The chip grid must feed every strap at both ends. The IR analysis feeds each rail at exactly these
+  points, 1.5 um in from the edge (x = 1.50 and 3355.12 um), 18 for ``vccd1`` and 16 for ``vssd1``,
+  and nowhere else. ``scripts/power_sources.tcl`` writes them from the routed database into the
+  sign-off configuration.
+
+Run 19's static IR analysis at tt, with ideal supplies at the feed points and 164.9 mW in the block
+(66.6 mW of it in the SRAMs), gives the block's own drop. The chip grid's drop to the strap ends adds
+to it, and the sum must stay within 2.5% of 1.8 V (45 mV):
+
+==========  ================  ================  ===========================  =====================
+rail        block, worst      block, average    left for the chip grid       mean current per feed
+==========  ================  ================  ===========================  =====================
+``vccd1``   24.7 mV (1.37%)   14.6 mV           20.3 mV (1.13%)              5.1 mA
+``vssd1``   26.6 mV (1.48%)   16.6 mV           18.4 mV (1.02%)              5.7 mA
+==========  ================  ================  ===========================  =====================
+
+All figures in this table are estimates (see SRAM views below). The largest branch current in the
+block's grid in run 19 was 8.9 mA on ``vccd1`` and 6.8 mA on ``vssd1``.
+
+Keep-outs
+---------
+
+* Over the whole block li1 and met1 to met4 are obstructed, so the chip routes nothing across the
+  block below met5.
+* met5 over the block belongs to the block's straps. The chip continues the straps at their own
+  heights beyond the west and east edges and routes no signal on met5 over the block. Chip met5
+  could only run east-west in the gaps between the straps, clear of the four partial straps that the
+  LEF gives as obstructions, and we recommend leaving it free.
+* The block's cells stop 9.66 um inside its west and east edges and 10.88 um inside its north and
+  south edges, so the block needs no halo of its own. The chip keeps its port buffers within about
+  100 um of the pins, which the 25 fF output load assumes.
+
+Antennas and fill
+-----------------
+
+Run 19's sign-off found no antenna violation inside the block, with the flow's diodes in place. The
+LEF gives, for each signal pin, the gate area and the diffusion area (drivers and diodes) on the
+pin's net inside the block, in run 19 at most 1.704 um2 of gate (``clk_rf``) and 1.782 um2 of
+diffusion. It
+gives no metal area, so the chip's antenna check sees only the chip's side of each port net. The
+chip must run its own antenna check on the nets to the block's pins with these areas and add
+diodes on its side where needed.
+
+The flow places fill cells only. It adds no metal or poly fill, and the density rules of the DRC
+deck were not checked on the block (sign-off's default, and the SRAMs are black boxes to its DRC).
+The straps cover only about 3.4% of the block on met5, for example. The chip must therefore generate
+fill over the block's area from the GDS, on every layer that the kit's density rules cover, and
+check density on the whole chip, the block included.
+
+SRAM views
+----------
+
+The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` a typical view only (TT, 1.8 V, 25 C). The flow
+and sign-off use it at every corner, with a 0.90 and 1.10 cell derate on the SRAM. These figures
+rest on it and are estimates:
+
+* the block's flat timing on paths that start or end at an SRAM pin, at ss and ff;
+* the block's power (run 19: 164.9 mW, 66.6 mW of it in the SRAMs), the IR drop and what remains
+  for the chip grid.
+
+No port arc of the Liberty views passes through an SRAM, since every port is registered inside the
+block.
+
+Cell check on the chip netlist
+------------------------------
+
+The requirements' acceptance names the approved-cell list and its check, and the hand-off carries
+both for the chip netlist. ``check_cells.py`` refuses a netlist
+with a cell outside ``approved_cells.txt`` or a cell of drive above 8 that drives anything but a
+clock net. Run it from the hand-off folder on the chip netlist, with the block's netlist included
+so that its module is checked too, every macro named, and the chip's clock nets named::
+
+    python3 check_cells.py --approved approved_cells.txt \
+        --macros sky130_sram_2kbyte_1rw1r_32x512_8 <other macros and pads> \
+        --clocks clk_rf clk_diag <chip clock nets> chip.v
+
+The clock names apply in every module, so ``clk_rf`` and ``clk_diag`` keep the block's trees
+allowed. The output pins of each cell come from the kit's tt_025C_1v80 Liberty under
+``$PDK_ROOT`` (``--liberty`` to give another). The check exits 1 on any refusal. In run 19's
+read-back it passed on a chip top holding the block (106,644 cells counted) and refused the same
+top with one latch added.
 
 SRAM pin limit
 --------------
@@ -133,12 +344,13 @@ kit's LEF has none and antenna repair would otherwise leave the nets into the SR
 Clock tree
 ----------
 
-Both clocks enter on the south edge on met2, at the east end of the south-west pin group:
-``clk_diag`` at x = 968.9 um and ``clk_rf`` at x = 1022.3 um. Each pin net runs north to its tree's
-roots, which the tree builder places at the middle of their sinks. ``clk_rf`` has two roots, both
-``clkbuf_16``, one for the register tree at (1658.8, 848.6) um and one for the clock gates at
-(1173.5, 840.5) um. ``clk_diag`` has one at (314.6, 832.3) um. The pin nets are about 1.5 mm of
-wire and load the chip's ``clkbuf_8`` with 0.34 pF, within its 0.59 pF limit at ss_100C_1v60.
+Both clocks enter on the south edge on met2, at the east end of the south-west pin group (see
+Pins). Each pin net runs north to its tree's roots, which the tree builder places at the middle of
+their sinks. On the ``build/backend_dev`` run below, ``clk_rf`` had two roots, both ``clkbuf_16``,
+one for the register tree at (1658.8, 848.6) um and one for the clock gates at (1173.5, 840.5) um,
+and ``clk_diag`` one at (314.6, 832.3) um. Its pin nets were about 1.5 mm of wire and loaded the
+chip's ``clkbuf_8`` with 0.34 pF, within its 0.59 pF limit at ss_100C_1v60. Run 19's views give
+0.165 and 0.172 pF (Clocks and resets).
 
 The trees use ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``. The stage releases ``clkbuf_16`` and
 ``clkinv_16`` from the don't-use list for the tree builder alone and restores the list before any
@@ -219,12 +431,13 @@ target                 database                work
                                                overflow, repair on routed parasitics, antenna diodes
 ``detail-route``       ``5_2_route.odb``       detailed routing, up to three antenna rounds
 ``fill``               ``5_3_fill.odb``        fill cells
-``eco``                ``6_1_eco.odb``         one incremental round on extracted parasitics
+``eco``                ``6_3_eco.odb``         three incremental rounds on extracted parasitics
 ``final``              ``final.odb``           final database, DEF, netlist, abstract LEF and SDC
 ``final-timing``       ``reports/``            both modes at both corners on extracted parasitics
 ``gds``                ``final.gds``           streamed with KLayout by ``scripts/stream_gds.py``
-``handoff``                                    GDS, LEF, Liberty and SPEF for each corner, netlist,
-                                               SDC
+``handoff``            ``handoff/``            the views listed under Hand-off views, with
+                                               checksums
+``handoff-readback``   ``handoff_readback/``   the views read back as chip integration would
 ``signoff``                                    every stage from synthesis, then sign-off and the
                                                scan and four-state simulations
 =====================  ======================  ======================================================
@@ -259,7 +472,7 @@ their hold buffers at the functional clocks; sign-off's shift mode then finds th
   database in memory.
 * ``final.odb`` and ``final.def`` are written before any extraction. The timing views are written
   one corner per session from ``build/.../view_constraints.sdc``, which is the functional SDC
-  without its driving cells.
+  without its driving cells and output load.
 
 Global routing of the tree above (``build/backend_dev``, without pin access) left no overflow, at
 43.2% usage of met1, 25.8% of met2, 38.6% of met3 and 8.7% of met4, with 6.30 m of wire. The
@@ -270,8 +483,8 @@ or more diodes each. On an earlier tree, setup at ss after the repairs on routed
 tree, setup at ss read -4.08 ns, and ``repair_design`` then stopped on EST-0104. That load is
 still open.
 
-Scan
-^^^^
+Scan stitching
+^^^^^^^^^^^^^^
 
 Every flop but the first stage of each synchroniser (the ``first_stage`` registers of ``sync_cell``
 and ``reset_sync``) is replaced by its scan equivalent before placement. After global placement the
