@@ -332,6 +332,15 @@ xprop-sim:
 	$(PYTHON) scripts/xprop_sim --skip-rf-reset --expect-fail rtl
 	$(PYTHON) scripts/xprop_sim rtl $(SIM_NETLIST)
 
+# FIFO WRITE HOLD
+# The bench with a check inside the diagnostics FIFO, since the hold during the clk_rf reset request
+# cannot be seen at the pins. It first has to fail on RTL without the hold.
+.PHONY: fifo-hold-sim
+
+fifo-hold-sim:
+	$(PYTHON) tests/fifo_hold_sim --expect-fail
+	$(PYTHON) tests/fifo_hold_sim
+
 # RESET DOMAINS
 # The check first has to fail on its two broken fixtures, then runs on the RTL, and on
 # RESET_NETLIST as well when that is given (the placed netlist, for example).

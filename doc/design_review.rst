@@ -109,8 +109,11 @@ R9     Pass on the RTL: ``reset_crossing`` applies 160 resets of either pin alon
        ``make check-resets`` passes with no flop reset from the other domain and four stages on
        every pointer bit, and finds 42 such flops in the RTL before the fix. RTL simulation cannot
        show metastability. The hold on FIFO writes during the ``clk_rf`` request cannot be seen at
-       the pins, because ``diag_stream`` writes nothing that early; a mutant that removes it
-       survives. Same run.
+       the pins, because ``diag_stream`` writes nothing that early. ``make fifo-hold-sim`` runs the
+       bench with a check inside the FIFO that fails on any write while the request is high; a step
+       at the end of ``reset_rf`` makes one record wait 13 edges on the request, and the check fails
+       on RTL without the hold. Sign-off's mutants run on a netlist without internal names, so a
+       drawn mutant that removes the hold would still survive there. Same run.
 R10    Pass on the RTL: ``short_pulses`` keeps bins 125 to 127 unchanged with lead 3 on the full
        window; the wrapped guard already fails on a 2,500-word pulse with lead 127. Same run.
 R11    Pass on the RTL: ``tables`` keeps the piezo words of the marked bins, lets the drive learn,

@@ -198,14 +198,19 @@ it. Each cavity has a 16-bit evaluation timer, updated at edge 2 with the age ch
   by 1 in every cycle, whether or not a word arrives, and saturates at 65,535;
 * otherwise it holds.
 
-The timers reset to 0. When a timer has counted in a cycle of the pulse and then reads EVAL_TIMEOUT or
-more (0 counts as 1), ``trip[c]`` is set at edge 3, and stays set as for any trip; the persistence
-count is left alone. Between pulses a timer holds its count but sets no trip, so a TRIP_CLEAR or a
-lower EVAL_TIMEOUT written then does not trip the cavity again. The power check plays
-no part: a valid derivative clears the timer at any power, because at the pulse start the cavity
-is empty and must not trip on that. With the reset value of 64 cycles (0.79 us, eight rotations) a
-cavity trips at most 66 cycles after its last valid sample. Several cavities can time out in one
-cycle; their trips rise together and one event record carries them all.
+The timers reset to 0. When a timer has counted in a cycle of the pulse and then reads EVAL_TIMEOUT
+or more, ``trip[c]`` is set at edge 3, and stays set as for any trip; the persistence count is left
+alone. EVAL_TIMEOUT = 0 is compared as 1, and a read of the register still returns 0. A timer that
+has counted reads at least 1, so 0 and 1 act alike. With either value the cavity trips at edge 3 of
+the first word after the pulse-start word in which its timer counts. The timer counts at pulse word
+1 unless that word is a sample of the cavity with a valid derivative, and a trip from word 1 rises in
+cycle ``t0 + 3``, where ``t0`` is the timestamp of the pulse-start word. Between pulses a timer holds
+its count but sets no trip, so a TRIP_CLEAR or a lower EVAL_TIMEOUT written then does not trip the
+cavity again. The power check plays no part: a valid derivative clears the timer at any power,
+because at the pulse start the cavity is empty and must not trip on that. With the reset value of 64
+cycles (0.79 us, eight rotations) a cavity trips at most 66 cycles after its last valid sample.
+Several cavities can time out in one cycle; their trips rise together and one event record carries
+them all.
 
 The timer and the persistence count are independent: a trip from either one sets the same
 ``trip[c]`` register, with the same clear and the same rule that a set wins over TRIP_CLEAR.

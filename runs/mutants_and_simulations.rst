@@ -32,6 +32,119 @@ for which no short test was written:
 * the FIFO write side released one edge early after ``rst_diag_n``, inside the window that the model
   marks uncertain.
 
+Second draw and the FIFO write hold
+-----------------------------------
+
+These runs are on the RTL of b1bff1f, which also registers the cavity one-hot (``sample_select``).
+That RTL moved the second draw. Of the four survivors above, the timestamp bit and the link ``bin``
+register are still drawn (mutants 0 and 99), and the other two are not. Those two were planted in
+copies of the project, one change each, and the sign-off bench (``signoff run --only bench``) was
+run on each copy, with the previous bench and with the new one.
+
+The new tests are steps that follow a case once its records have drained, with ``diag_tready`` high:
+
+* ``tables`` writes a drive word and reads it one cycle before a register read, so that both records
+  come (the register read's first). It then reads it two cycles before a register read, so that both
+  records are made in one cycle. Only the table read's record may come, and DROP_COUNT must read 1.
+* ``reset_diag`` applies ``rst_diag_n`` alone with a TIMESTAMP read in every cycle. The bench finds
+  the eighteenth ``clk_diag`` edge after the pin rises, where the request clears, and the second
+  ``clk_rf`` edge after that. The first record out must be the one offered just after that edge,
+  every later read must follow it, and DROP_COUNT must equal the reads held before it.
+* ``reset_rf`` reads DIAG_CTRL in the first accepted cycle after ``rst_rf_n`` and expects its
+  record, which is made while the ``clk_rf`` request still holds FIFO writes.
+
+=============================================  =========================================  ========  ==================
+survivor                                       planted as                                 previous  new bench
+                                                                                          bench
+=============================================  =========================================  ========  ==================
+two read-backs made in one cycle               ``read_back_collision = 1'b0``             passes    fails ``tables``
+the same, register read kept                   ``if (!read_valid)`` selecting the         passes    fails ``tables``
+                                               read-back record
+early FIFO write release after ``rst_diag_n``  read side's request ending at count 14     passes    fails ``reset_diag``
+timestamp bit 19, third event-queue entry      drawn (mutant 0)                           survives  survives
+link ``bin`` register without a reset          drawn (mutant 99)                          survives  survives
+=============================================  =========================================  ========  ==================
+
+From the new bench on the planted copies::
+
+    fail run/test=tables: BENCH FAIL: DROP_COUNT after two read-backs in one cycle: read of 0x0005 gave 1 records (first 4000520000000000), expected one 4000520000000001
+    fail run/test=tables: BENCH FAIL: table read and register read answered in one cycle: record 0 is 40000200caff100e, expected 408054005a3c0f96
+    fail run/test=reset_diag: BENCH FAIL: TIMESTAMP reads across the end of the clk_diag request: 21 records, expected 19 (first seen 4000820000001eed, first expected 4000820000001eef)
+
+The model flags two read-backs made in one cycle as a hazard and makes no prediction, although
+*Cavity feedforward interface* (Diagnostics records) gives the outcome. The model and the interface
+disagree here. The model is unchanged, so this case is checked by the bench step alone.
+
+Bit 19 of the timestamp is first 1 at timestamp 524,288. The bench runs about 45,000 cycles/s on the
+RTL (``workload``, 139,541 cycles in 3.1 s), so such a run would take about 12 s, more than the
+twelve runs together now. The gate simulation repeats every run from four starts, and on the final
+netlist it runs about 1,070 cycles/s (``workload`` in 130 s in ``signoff run --only gatesim``
+below), which would add about 8 minutes per start. We leave it as a survivor of a long counter,
+which the bars allow for.
+
+The ``bin`` register is loaded with ``bin_next`` on every edge, and under ``rst_rf`` the pulse
+registers hold ``bin_next`` at 128, the reset value. In functional mode ``reset_sync`` keeps the
+reset over at least one edge, so the register holds 128 whenever the reset ends. In test mode a
+short pulse can leave the old bin for the rest of its cycle, but every reader of ``bin`` is
+qualified by ``sample_valid`` or ``pulse_active``, which the reset clears, and the next edge loads
+128 again. No output can differ, so the mutant is equivalent at the pins. Its proof did not finish
+within the minute, so it stays listed.
+
+The hold on FIFO writes during the ``clk_rf`` request (R9 in *Design review*) is checked inside the
+design by ``tb/fifo_hold_checker.sv``, bound into ``diag_stream``, which fails on any FIFO write
+while the request is high. Sign-off's design check fails a bench that reaches inside the design (its
+item ``bench/inside`` names the ``bind``), so the file is not in the sign-off bench.
+``tests/fifo_hold_sim`` builds the bench with it and runs ``reset_rf`` and ``through_bus``. With
+``--expect-fail`` it builds the RTL without ``write_request`` in the write side's full flag, and the
+checker must fail::
+
+    reset_rf: BENCH FAIL: FIFO written at clk_rf edge 17811 while the clk_rf reset request is high
+    fifo_hold_sim without the hold: FAIL as expected
+
+On the RTL it passes, and the hold is exercised::
+
+    reset_rf: fifo hold: a record waited 13 edges on the clk_rf reset request that ended at edge 17824
+    through_bus: fifo hold: a record waited 4 edges on the clk_rf reset request that ended at edge 2188
+    through_bus: fifo hold: a record waited 6 edges on the clk_rf reset request that ended at edge 2223
+
+Without the checker, the bench passes ``reset_rf``, ``through_bus`` and ``reset_crossing`` on the
+RTL without the hold, as R9 says. The other runs were not tried. Sign-off's mutants are built from a
+flattened netlist without these names, so a drawn mutant that removes the hold would still survive
+there.
+
+*Cavity estimation and adaptive feedforward: specification* (Evaluation timeout) now says that
+EVAL_TIMEOUT = 0 is compared as 1 and reads back as 0, and when a cavity then trips. The RTL, the
+model and the bench's interlock reference all compare 0 as 1. The ``timeout`` run already writes 0
+(as 0xFFFF0000), reads it back as 0, and expects all eight trips at edge 3 of pulse word 1, so no
+run was added.
+
+=====================================  ============================  ============================
+``signoff run``                        previous bench                new bench
+=====================================  ============================  ============================
+``--only design,bench``                16 of 16, 37.6 s, 9.9 s       16 of 16, 36.8 s, 11.9 s
+                                       simulated                     simulated
+``--only coverage``                    not run                       99.77% of lines, 99.44% of
+                                                                     branches
+``--only mutants --seed 2``            29 of 30, 19 of 20            29 of 30, 19 of 20
+                                       (survivors 0, 99)             (survivors 0, 99)
+``--only mutants``                     not run                       30 of 30, 20 of 20, none
+                                                                     survives
+``--only gatesim``                     not run                       24 of 24 (netlists in the
+                                                                     build folder, from the RTL
+                                                                     before ``sample_select``)
+=====================================  ============================  ============================
+
+The steps add about 650 cycles. The ``workload`` run, which did not change, took 3.1 s in the first
+bench run and 4.1 s in the second, so the longer simulation time comes from the machine's load.
+
+``make fifo-hold-sim`` runs both halves, and CI runs it beside the reset-domain check (about 30 s).
+R9 in *Design review* gives the same result.
+
+Not done:
+
+* The timestamp and ``bin`` survivors have no test.
+* The model still makes no prediction for two read-backs made in one cycle.
+
 Scan shift and four-state simulation
 ------------------------------------
 

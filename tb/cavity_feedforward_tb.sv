@@ -1037,6 +1037,223 @@ module cavity_feedforward_tb;
         $display("test mode: resets reach the flops directly, records pass the FIFO");
     endtask
 
+    // DIRECTED STEPS
+    // These follow a case, with the stream drained and diag_tready high, and judge the records of
+    // the step alone.
+    int           step_edge;                  // clk_rf edges since time 0
+    realtime      rf_edge_time [int];         // by step_edge, while a step runs
+    realtime      diag_edge_time [$];
+
+    initial step_edge = 0;
+
+    always @(posedge clk_rf) begin
+        step_edge = step_edge + 1;
+        if (step_active) rf_edge_time[step_edge] = $realtime;
+    end
+
+    always @(posedge clk_diag) begin
+        if (step_active) diag_edge_time.push_back($realtime);
+    end
+
+    function automatic logic [63:0] read_back(logic [3:0] command, logic [15:0] address, logic [31:0] data);
+        return {4'd4, address, command, 8'd0, data};
+    endfunction
+
+    function automatic logic [113:0] idle_step_word();
+        return {2'b11, 102'd0};
+    endfunction
+
+    task automatic expect_step_records(logic [63:0] expected [$], string situation);
+        next_cycles(LATENCY_WINDOW);
+        if (step_records.size() != expected.size()) begin
+            fail($sformatf("%s: %0d records, expected %0d (first seen %h, first expected %h)", situation,
+                           step_records.size(), expected.size(), step_records.size() > 0 ? step_records[0] : 64'd0,
+                           expected.size() > 0 ? expected[0] : 64'd0));
+        end
+        foreach (expected[i]) begin
+            if (step_records[i] != expected[i]) begin
+                fail($sformatf("%s: record %0d is %h, expected %h", situation, i, step_records[i], expected[i]));
+            end
+        end
+        step_records.delete();
+    endtask
+
+    // A register read in the first accepted cycle after rst_rf_n. Its read-back is made while the
+    // clk_rf request still holds FIFO writes, and must come out once the request ends.
+    task automatic release_read_step();
+        logic [63:0] expected [$];
+
+        step_active = 1'b1;
+        next_cycles(4);
+        step_records.delete();
+        rst_rf_n = 1'b0;
+        next_cycles(4);
+        apply_word(idle_step_word());
+        next_cycles(2);
+        apply_word(config_word(4'd2, 16'h0003, 32'd0));
+        next_cycles(1);
+        apply_word(idle_step_word());
+        expected.push_back(read_back(4'd2, 16'h0003, 32'h0000_0070));
+        expect_step_records(expected, "read in the first accepted cycle after rst_rf_n");
+        step_active = 1'b0;
+        $display("release read: the read taken by the third edge after rst_rf_n rose was answered");
+    endtask
+
+    // A table read and a register read whose records fall in one cycle: the table read's record is
+    // kept, and the register read's is dropped and counted.
+    task automatic read_back_collision_step();
+        logic [15:0] table_address;
+        logic [31:0] table_data;
+        logic [31:0] id_value;
+        logic [63:0] expected [$];
+        logic [63:0] status;
+
+        table_address = 16'h0805;    // drive, cavity 2, bin 5
+        table_data    = 32'h5a3c_0f96;
+        id_value      = {24'hcaff10, 8'(estimator_width)};
+
+        step_active = 1'b1;
+        next_cycles(4);
+        step_records.delete();
+        apply_word(config_word(4'd2, 16'h0001, 32'd0));
+        next_cycles(1);
+        apply_word(idle_step_word());
+        next_cycles(LATENCY_WINDOW);
+        if (step_records.size() != 1) fail("read of STATUS before the read-back collision gave no single record");
+        status = step_records[0];
+        if (status[17]) fail("an update still runs at the read-back collision step, so its table accesses would be refused");
+        step_records.delete();
+
+        apply_word(config_word(4'd3, table_address, table_data));
+        next_cycles(1);
+        apply_word(config_word(4'd1, 16'h0005, 32'd0));
+        next_cycles(1);
+        apply_word(idle_step_word());
+        next_cycles(12);
+
+        // a cycle apart, both records come, the register read's first
+        apply_word(config_word(4'd4, table_address, 32'd0));
+        next_cycles(1);
+        apply_word(config_word(4'd2, 16'h0000, 32'd0));
+        next_cycles(1);
+        apply_word(idle_step_word());
+        expected.push_back(read_back(4'd2, 16'h0000, id_value));
+        expected.push_back(read_back(4'd4, table_address, table_data));
+        expect_step_records(expected, "table read and register read one cycle apart");
+
+        // in one cycle, only the table read's record comes
+        apply_word(config_word(4'd4, table_address, 32'd0));
+        next_cycles(1);
+        apply_word(idle_step_word());
+        next_cycles(1);
+        apply_word(config_word(4'd2, 16'h0000, 32'd0));
+        next_cycles(1);
+        apply_word(idle_step_word());
+        expected.delete();
+        expected.push_back(read_back(4'd4, table_address, table_data));
+        expect_step_records(expected, "table read and register read answered in one cycle");
+
+        step_read(16'h0005, 32'd1, "DROP_COUNT after two read-backs in one cycle");
+        step_active = 1'b0;
+        $display("read-back collision: the table read's record was kept, the register read's dropped and counted");
+    endtask
+
+    // rst_diag_n alone, with a TIMESTAMP read in every cycle. The clk_diag request clears on the
+    // sixteenth clk_diag edge after the release, which is the second edge after the pin rises, and
+    // reaches clk_rf through two stages. The first record written after the hold is therefore the
+    // one offered just after the second clk_rf edge that follows the eighteenth clk_diag edge, and
+    // every record offered before it in the hold is dropped and counted.
+    task automatic diag_release_step();
+        localparam int READ_LAG = 2;     // a register read's record is offered two cycles after the word
+        logic [63:0] reference;
+        int          reference_edge;
+        int          first_read;
+        int          last_read;
+        int          first_written;
+        int          release_edge;
+        realtime     rise_time;
+        realtime     request_end;
+        int          after_rise;
+        logic [63:0] expected [$];
+        logic [113:0] word;
+
+        step_active = 1'b1;
+        next_cycles(4);
+        step_records.delete();
+
+        // timestamp of a known word
+        apply_word(config_word(4'd2, 16'h0008, 32'd0));
+        reference_edge = step_edge + 1;
+        next_cycles(1);
+        apply_word(idle_step_word());
+        next_cycles(LATENCY_WINDOW);
+        if (step_records.size() != 1) fail("TIMESTAMP read before the rst_diag_n release step gave no single record");
+        reference = step_records[0];
+        step_records.delete();
+        apply_word(config_word(4'd1, 16'h0005, 32'd0));
+        next_cycles(1);
+        apply_word(idle_step_word());
+        next_cycles(8);
+
+        // reset and reads
+        diag_edge_time.delete();
+        word      = idle_step_word();
+        word[102] = 1'b0;
+        apply_word(word);
+        next_cycles(8);
+        word       = config_word(4'd2, 16'h0008, 32'd0);
+        word[102]  = 1'b0;
+        first_read = step_edge + 1;
+        for (int cycle = 0; cycle < 6; cycle++) begin
+            apply_word(word);
+            next_cycles(1);
+        end
+        apply_word(word);
+        #(clear_of_diag_edges(4.0));
+        rst_diag_n = 1'b1;
+        rise_time  = $realtime;
+        word[102]  = 1'b1;
+        next_cycles(1);
+        for (int cycle = 0; cycle < 40; cycle++) begin
+            apply_word(word);
+            next_cycles(1);
+        end
+        last_read = step_edge;
+        apply_word(idle_step_word());
+        next_cycles(LATENCY_WINDOW);
+
+        // the eighteenth clk_diag edge after the rise, and the second clk_rf edge after it
+        after_rise  = 0;
+        request_end = 0.0;
+        foreach (diag_edge_time[i]) begin
+            if (diag_edge_time[i] > rise_time) after_rise = after_rise + 1;
+            if (after_rise == 18 && request_end == 0.0) request_end = diag_edge_time[i];
+        end
+        if (request_end == 0.0) fail("the rst_diag_n release step saw fewer than 18 clk_diag edges");
+        release_edge = -1;
+        foreach (rf_edge_time[edge_index]) begin
+            if (release_edge < 0 && rf_edge_time[edge_index] > request_end) release_edge = edge_index + 1;
+        end
+        if (rf_edge_time[release_edge - 1] - request_end < TIE_GUARD_NS
+            || request_end - rf_edge_time[release_edge - 2] < TIE_GUARD_NS) begin
+            fail($sformatf("a clk_rf edge meets the end of the clk_diag request at %0.3f ns", request_end));
+        end
+
+        first_written = release_edge - READ_LAG;
+        if (first_written <= first_read + 2 || first_written > last_read - 8) begin
+            fail($sformatf("the rst_diag_n release step reads from edge %0d to %0d, which misses its release at edge %0d",
+                           first_read, last_read, release_edge));
+        end
+        for (int edge_index = first_written; edge_index <= last_read; edge_index++) begin
+            expected.push_back(read_back(4'd2, 16'h0008, reference[31:0] + 32'(edge_index - reference_edge)));
+        end
+        expect_step_records(expected, "TIMESTAMP reads across the end of the clk_diag request");
+        step_read(16'h0005, 32'(first_written - first_read), "DROP_COUNT after the clk_diag request");
+        step_active = 1'b0;
+        $display("rst_diag_n release: writes resumed for the word taken at edge %0d, %0d reads held and counted",
+                 first_written, first_written - first_read);
+    endtask
+
     // DROP ACCOUNTING
     // A record that never came was dropped and counted, unless a reset may have emptied it from the
     // FIFO uncounted: one that fell after its write, before any later record of its kind came out.
@@ -1173,6 +1390,9 @@ module cavity_feedforward_tb;
             fail("some dac_out bit was never seen at both levels");
         end
         if (test_name == "through_bus") test_mode_step();
+        if (test_name == "reset_rf") release_read_step();
+        if (test_name == "tables") read_back_collision_step();
+        if (test_name == "reset_diag") diag_release_step();
 
         $display("BENCH PASS");
         $finish;
