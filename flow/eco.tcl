@@ -393,6 +393,100 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
+
+# PIN-CUT NETS
+# A wire that an earlier router window cut at its edge can end on a pin of its own net while every
+# access point of that pin lies across the edge. A later pass with a window on that edge finds the
+# pin through the wire end, has no access point inside, and stops with DRT-1231 (RESET_B of
+# u_config.g_cavity[7].fwd_cal_i_value[1] in run 16, of u_averager.g_error[6].sum_i[12] in run 20),
+# so those nets lose their wires here and are routed again from their access points.
+# Pin shapes of ITERM on LAYER, placed (R0, MX, MY and R180, the orientations of the rows).
+proc pin_shapes {iterm layer} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] origin_x origin_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $layer} continue
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            lappend shapes [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
+        }
+    }
+    return $shapes
+}
+
+# Nets whose routed wire ends on a gcell line inside a pin shape of the same net, as
+# {net pin x y} in microns.
+proc pin_cut_nets {} {
+    set grid [[block] getGCellGrid]
+    set lines_x [dict create]
+    foreach x [$grid getGridX] { dict set lines_x $x 1 }
+    set lines_y [dict create]
+    foreach y [$grid getGridY] { dict set lines_y $y 1 }
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set found {}
+    foreach net [[block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} continue
+        set ends {}
+        set itr [odb::dbWirePathItr]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} continue
+                set layer [$box getTechLayer]
+                set x0 [$box xMin]
+                set y0 [$box yMin]
+                set x1 [$box xMax]
+                set y1 [$box yMax]
+                if {$y1 - $y0 > $x1 - $x0} {
+                    foreach y [list $y0 $y1] {
+                        if {[dict exists $lines_y $y]} { lappend ends [list $layer [expr {($x0 + $x1) / 2}] $y] }
+                    }
+                } else {
+                    foreach x [list $x0 $x1] {
+                        if {[dict exists $lines_x $x]} { lappend ends [list $layer $x [expr {($y0 + $y1) / 2}]] }
+                    }
+                }
+            }
+        }
+        $itr -delete
+        foreach end $ends {
+            lassign $end layer x y
+            foreach iterm [$net getITerms] {
+                foreach pin [pin_shapes $iterm $layer] {
+                    lassign $pin px0 py0 px1 py1
+                    if {$x < $px0 || $x > $px1 || $y < $py0 || $y > $py1} continue
+                    lappend found [list [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set handle [open $report_file a]
+foreach entry [pin_cut_nets] {
+    lassign $entry name pin x y
+    set net [[block] findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+    puts $handle "pin_cut_net $name at $pin ($x, $y)"
+}
+close $handle
+
 global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
 
 # Nets that have lost their wires some other way also need the router: the timing repair's pin swaps
