@@ -123,6 +123,12 @@ foreach inst [[block] getInsts] {
     lappend taps [list [$output getNet] $arrival $x $y]
 }
 
+# A tap takes at most three gates. The arrival that a move predicts leaves out the load that the
+# gate adds to its tap, and in run 20 sixteen gates on clknet_3_2_0_clk_rf_regs slowed its buffer
+# to 0.98 ns at ss, so the registers below it, the link registers among them, came 1.2 ns after
+# the mean once routed.
+set gates_per_tap 3
+set tap_load [dict create]
 set handle [open $report_file a]
 foreach gate [[block] getInsts] {
     set name [$gate getName]
@@ -136,6 +142,7 @@ foreach gate [[block] getInsts] {
     foreach tap $taps {
         lassign $tap net arrival x y
         if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+        if {[dict exists $tap_load $net] && [dict get $tap_load $net] >= $gates_per_tap} continue
         set miss [expr {abs($arrival + $branch - $target)}]
         if {![llength $best] || $miss < [lindex $best 0]} {
             set best [list $miss $net $arrival]
@@ -143,6 +150,7 @@ foreach gate [[block] getInsts] {
     }
     if {![llength $best] || [lindex $best 0] > abs($error) - $tolerance} continue
     lassign $best miss net arrival
+    dict incr tap_load $net
     $clock disconnect
     $clock connect $net
     puts $handle [format "gate_tap %s from %+.3f to %+.3f ns (predicted, ss) on %s" $name $error \
