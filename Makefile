@@ -292,9 +292,9 @@ handoff-readback: $(HANDOFF)
 .PHONY: handoff-readback
 
 # SIGN-OFF
-# Every stage from synthesis up, then sign-off and the project's own checks on the final netlist:
-# the scan shift simulation, the four-state simulation, the reset-domain check and the approved
-# cells. Any of them failing fails the target.
+# Every stage from synthesis up, then sign-off and, beside it, the project's own checks on the final
+# netlist: the scan shift simulation, the four-state simulation, the reset-domain check and the
+# approved cells. Any of them failing fails the target.
 
 # The IR analysis feeds each rail at the ends of its met5 straps, whose places follow the outline:
 # power-sources writes them into the sign-off configuration, and sign-off first checks that they
@@ -304,11 +304,17 @@ power-sources: $(BUILD_DIR)/final.odb
 
 signoff: $(HANDOFF) $(BUILD_DIR)/reports/final_timing.txt
 	SOURCES_DB=$(BUILD_DIR)/final.odb SOURCES_MODE=check $(OPENROAD) scripts/power_sources.tcl
+	mkdir -p $(BUILD_DIR)/logs
 	status=0; \
+	{ checks=0; \
+	  $(MAKE) scan-sim xprop-sim SIM_NETLIST=$(BUILD_DIR)/final.v || checks=1; \
+	  $(MAKE) check-resets RESET_NETLIST=$(BUILD_DIR)/final.v || checks=1; \
+	  $(PYTHON) scripts/check_cells.py $(BUILD_DIR)/final.v || checks=1; \
+	  exit $$checks; } > $(BUILD_DIR)/logs/project_checks.log 2>&1 & \
+	project_checks=$$!; \
 	signoff run signoff/cavity_feedforward.toml -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) scan-sim xprop-sim SIM_NETLIST=$(BUILD_DIR)/final.v || status=1; \
-	$(MAKE) check-resets RESET_NETLIST=$(BUILD_DIR)/final.v || status=1; \
-	$(PYTHON) scripts/check_cells.py $(BUILD_DIR)/final.v || status=1; \
+	wait $$project_checks || { status=1; echo "project checks failed" >&2; }; \
+	cat $(BUILD_DIR)/logs/project_checks.log; \
 	exit $$status
 
 # CHECKS
