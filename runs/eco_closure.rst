@@ -65,8 +65,11 @@ commit     change                                                         result
 =========  =============================================================  =======================
 477cb72    the steps above, electrical step at 90% of each limit, clock   DRT-1231, third pass,
            nets routed again when a buffer splits them                    both builds
-322c7be    signal nets only; after a DRT-1231, the wires of the nets      DRT-1231 again on the
-           around the pin removed and the router run again                second attempt
+322c7be    signal nets only; after a DRT-1231, the wires of the nets      DRT-1231 on the first
+           around the pin removed and the router run again                attempt; the log ends in
+                                                                          the second attempt's pin
+                                                                          access, so its outcome
+                                                                          is not known
 89064d1    after a DRT-1231, the cells beside the pin (two antenna        the incremental global
            diodes) legalised again with padding                           route restarted the
                                                                           router from 63,027
@@ -82,9 +85,10 @@ the only ones within 25 um of the flip-flop that had lost their wires. With the 
 nets) no changed net lay within 25 um, and that round routed to 0 markers. The reading is that the
 buffer's rerouted nets left markers beside the flip-flop and the third pass then ripped up its
 reset net; the router's log does not say which window ripped it up, so this is inferred, not seen.
-Why the pin has no access point is not understood: the router's own ``pin_access`` on the filled
-database gives it access points, and counts 4 pins without one among the design's unique
-instances without naming them. Commit c18e60c keeps the electrical step to nets over their limits.
+Commit c18e60c keeps the electrical step to nets over their limits. The cause was found later and
+is given in ``clean_closure.rst``: the reset net's wire from the routing stage ends on the pin
+exactly at a window edge of the router's third pass, on the side away from the pin's access
+points.
 
 Run 17: the third round on run 15's database
 --------------------------------------------

@@ -1,0 +1,133 @@
+Closure from a clean checkout (runs 20 to 22)
+=============================================
+
+Runs 20 and 22 are ``make signoff NUM_CORES=12`` in a fresh clone with an empty build folder, so
+every stage ran from synthesis at 12 threads. Run 21 repeats run 20 up to detailed placement.
+
+Filter loop
+-----------
+
+The filter loop (``u_link.sample_cavity`` to ``u_estimator.probe_i_value``) was the worst endpoint
+at ss in runs 13, 15, 17 and 19, between -0.111 and +0.014 ns. In run 19's sign-off report the
+path spends its 11.1 ns as follows:
+
+==========================================================  ==========  ==============================
+part                                                        ns at ss    cells
+==========================================================  ==========  ==============================
+launch clock latency over capture latency                   0.80        tree
+cavity register to the state select (decode, fanout)        2.30        nor2_8, three wire buffers
+eight-way state select, subtract, shift, add                6.03        a22oi, nand chains
+adder output to ``probe_i_value[10]``                       2.00        five wire buffers
+==========================================================  ==========  ==============================
+
+The select was decoded from the 3-bit cavity register in the link receiver, which sits by the link
+pins, so every one of the 768 state bits and the shift selects waited for the decode and its
+buffer tree. Commit b1bff1f registers the cavity one-hot beside ``sample_cavity`` in the same cycle
+(``sample_select``), and the state select, the shift select and the state clock gates take it
+directly. The behaviour is unchanged cycle for cycle. The one-hot register is fed from the link pins
+and placed by its loads, since the link input budget leaves 7 ns for that wire. Synthesis went from
+84,834 to 83,962 cells.
+
+``scripts/filter_loop_paths.tcl`` reports the worst path into the loop's registers on the placed
+database (ss, placement parasitics, ideal clocks):
+
+===================================  =================================  ========================
+placed database                      worst path                         slack ns
+===================================  =================================  ========================
+run 13 (RTL of bd1a643)              ``u_link.sample_cavity[0]`` to     -0.582
+                                     ``probe_i_value[10]``
+run 20 (RTL of b1bff1f)              ``u_link.sample_select[1]`` to     +0.261
+                                     ``probe_i_value[11]``
+===================================  =================================  ========================
+
+The decode is gone from the path, which now starts with 1.2 ns of select fanout and ends with
+1.7 ns of wire to the probe register. The routed figure is in the run 22 section below.
+
+Run 20: first clean run
+-----------------------
+
+Run 20 (commit 1d493b9) routed without overflow after 30 extra global-route iterations and left 182
+markers after the four detailed-route passes, then stopped in the first ECO round with DRT-1231 on
+``RESET_B`` of ``u_averager.g_error[6].sum_i[12]``. The make run took 102 minutes up to that stop.
+
+===============================  =================  =================
+stage (ss)                       run 13             run 20
+===============================  =================  =================
+clock tree, after repair         +0.030 ns          -0.007 ns
+global route, routed             -1.472 ns          -4.394 ns
+global route, after repair       -0.526 ns          -0.256 ns
+filled, extracted                -1.014 ns (run     -1.026 ns, TNS
+                                 19's first round)  -51.9 ns
+===============================  =================  =================
+
+On the extracted database 145 endpoints failed. 94 of them ran from the link's probe Q register
+(``config_address``, which is ``probe_q`` renamed) into the configuration registers, and the worst
+filter path started there too (``u_link.config_address[6]`` to ``probe_q_value[10]``). In that path
+the launch register is clocked at 6.25 ns and the capture register at 4.83 ns, 1.42 ns against the
+path. The launch branch runs through ``clkbuf_3_2_0_clk_rf_regs`` with a fanout of 21 and 0.98 ns
+of delay:
+
+::
+
+    21    0.331    0.509    0.982    4.725 ^ clkbuf_3_2_0_clk_rf_regs/X (sky130_fd_sc_hd__clkbuf_16)
+    19    0.426    0.655    0.810    5.535 ^ clkbuf_5_8_0_clk_rf_regs/X (sky130_fd_sc_hd__clkbuf_16)
+     7    0.069    0.141    0.710    6.245 ^ clkbuf_leaf_9_clk_rf_regs/X (sky130_fd_sc_hd__clkbuf_16)
+                   0.141    0.006    6.251 ^ u_link.config_address[6]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_4)
+
+The tree stage moves each clock gate whose branch is off the ungated registers' mean to the tap of
+the ungated tree that best predicts its registers' arrival. It predicts from the tap's arrival
+before the move, without the load that the gate adds, and it put 16 of its 39 gates on
+``clknet_3_2_0_clk_rf_regs`` (run 13 had 20 moves, at most six on one net). Commit 7fd2e99 lets a
+tap take at most three gates. The first ECO round's repair got from -1.084 to -0.374 ns on the
+estimate and stopped improving there.
+
+DRT-1231
+--------
+
+The router stopped with DRT-1231 in run 16's four tries (``RESET_B`` of
+``u_config.g_cavity[7].fwd_cal_i_value[1]``) and in run 20's first round. We rebuilt try 4's state
+before its router (``flow/eco.tcl`` of d7df467 on run 16's filled database, 2 threads) and read the
+pin, its net and what lies around it:
+
+* The pin has three preferred access points, all at y = 931.09 um. No strap or grid via lies within
+  3 um, the round removes all filler before routing, and the diode that abuts the flip-flop on the
+  west was there in rounds that routed clean.
+* The routing stage left the reset net ``net12053`` with a met1 wire that ends exactly at
+  (924.37, 931.500), on the pin's met1 ear, without an extension.
+* The router's third pass uses windows of 7 gcells with an offset of -5 gcells. With gcells of
+  6.9 um one window edge lies at y = 931.5, across the ear. A worker finds a net's pins from the
+  wire ends that lie on pin shapes, keeps only the access points inside its own window, and stops
+  with DRT-1231 when none is left (read in a public copy of the router's source, not in the source
+  of this build).
+* From the second pass on, a window without markers is skipped. In try 4 the only markers in the
+  window above the edge were four met1 shorts of the net of a new electrical buffer placed 4 um
+  west, so that window's worker ran and stopped on the pin. Rounds without markers there routed
+  with the same wire in place.
+
+The router's count of 4 pins without an access point is per pin shape and class of identical
+instances, and matches the two li1 islands of the ``CLK`` pin of ``sdlclkp_4`` in its two classes.
+Those are covered by the cell's met1 bar, which has access points, and play no part in the stop.
+
+=================================================  ===============================  =================
+router on try 4's rebuilt state (2 threads)        markers after passes 1 to 7      result
+=================================================  ===============================  =================
+unchanged                                          3169, 634                        DRT-1231, pass 3
+wires of the two cut nets removed                  3184, 636, 477, 14, 1, 1, 0      clean
+=================================================  ===============================  =================
+
+A scan of every routed wire for an end on a gcell line inside a pin of its own net found two such
+ends in run 13's database (``net12053`` and ``net11981``, both on ``RESET_B`` pins) and five in run
+20's filled database, the stopping pin among them. Commit 40a298f makes every ECO round take the
+wires off those nets before its router runs, so that they are routed again from their access
+points (``pin_cut_net`` lines in the round's report; the scan takes 10 s). The whole round on try
+4's state with this fix routed to 0 markers, placed 58 antenna diodes, routed again to 0 and left
+three antenna nets; fill, the placement check and the supply check passed. Its timing was not
+extracted.
+
+Repeat at the same thread count
+-------------------------------
+
+Run 21 is ``make detail-place NUM_CORES=12`` in another fresh clone of run 20's commit. Every
+stage database from the floorplan to detailed placement, the placed netlist and the scan chain
+report are byte-identical to run 20's. The synthesized netlists differ only in the source paths
+that Yosys writes into its attributes. The routed stages were not repeated.
