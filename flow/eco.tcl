@@ -228,27 +228,72 @@ proc arrival_of {pin clock} {
     if {![dict exists $times $clock ss]} { return "" }
     return [sta::time_sta_ui [dict get $times $clock ss]]
 }
+
+# A port register over 0.45 ns late moves to the net ahead of its clock buffer, when that net's
+# arrival is not over 0.3 ns early. Run 22's tree clocked u_playback.drive_cavity[1] and two more
+# port registers up to 0.69 ns after the mean at ss. Both clock nets lose their wires and are
+# routed again.
+set port_late_limit 0.45
+set moved_clock_nets {}
+proc move_late_register {handle pin arrival mean clock} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "*__clkbuf_*" [[[$driver getInst] getMaster] getName]]} {
+        puts $handle [format "port_register_late %s %+.3f ns: left, no clock buffer drives it" \
+            [get_full_name $pin] [expr {$arrival - $mean}]]
+        return
+    }
+    set buffer [[$driver getInst] getName]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set predicted [arrival_of [get_pins $buffer/A] $clock]
+    if {$parent eq "NULL" || $predicted eq "" || $predicted < $mean - $::port_early_limit} {
+        puts $handle [format "port_register_late %s %+.3f ns: left, the net ahead of %s would be early" \
+            [get_full_name $pin] [expr {$arrival - $mean}] $buffer]
+        return
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    lappend ::moved_clock_nets [$net getName] [$parent getName]
+    puts $handle [format "port_register_move %s from %s to %s, arrival %.3f ns, ahead of the buffer %.3f, mean %.3f" \
+        [get_full_name $pin] [$net getName] [$parent getName] $arrival $predicted $mean]
+}
+
 sta::worst_slack_cmd max
 set port_registers [port_register_names]
 set handle [open $report_file a]
+# The mean is that of every register clock pin on the clock, as in sign-off (run 22: 5.033 ns at ss
+# over 9,661 pins, where the port registers alone gave 4.926).
 foreach clock {clk_rf clk_diag} {
     set pins {}
+    set arrivals {}
     foreach pin [all_registers -clock_pins] {
-        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
         set arrival [arrival_of $pin $clock]
-        if {$arrival ne ""} { lappend pins [list $pin $arrival] }
+        if {$arrival eq ""} continue
+        lappend arrivals $arrival
+        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+        lappend pins [list $pin $arrival]
     }
     if {![llength $pins]} {
         error "no port register found on $clock"
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 1}]] / [llength $pins]}]
-    puts $handle [format "port_registers %s %d mean_arrival %.3f ns" $clock [llength $pins] $mean]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $handle [format "port_registers %s %d mean_arrival %.3f ns over %d register clock pins" $clock \
+        [llength $pins] $mean [llength $arrivals]]
     set early [llength [lsearch -all -inline -not [lmap entry $pins {expr {[lindex $entry 1] < $mean - $port_early_limit}}] 0]]
     if {$early > $port_register_limit} {
         error "$early port registers on $clock are over $port_early_limit ns early: more than $port_register_limit delay buffers"
     }
+    set late [llength [lsearch -all -inline -not [lmap entry $pins {expr {[lindex $entry 1] > $mean + $port_late_limit}}] 0]]
+    if {$late > $port_register_limit} {
+        error "$late port registers on $clock are over $port_late_limit ns late: more than $port_register_limit clock moves"
+    }
     foreach entry $pins {
         lassign $entry pin arrival
+        if {$arrival > $mean + $port_late_limit} {
+            move_late_register $handle $pin $arrival $mean $clock
+            continue
+        }
         if {$arrival >= $mean - $port_early_limit} continue
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
@@ -474,6 +519,13 @@ proc pin_cut_nets {} {
         }
     }
     return $found
+}
+
+foreach name [lsort -unique $moved_clock_nets] {
+    set net [[block] findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
 }
 
 set handle [open $report_file a]
