@@ -62,9 +62,21 @@ of each run that decided something is in the file named in the last column.
                  from run 13's     (parasitics    (flow)               (ff,
                  fill              failed;                             flow)
                                    stopped)
-19  e2024bf      as 18, router     full sign-off  -0.011     -0.011    +0.049   0         0      n/a           ``eco_closure.rst``
+19  e2024bf      as 18, router     full sign-off  -0.011     -0.011    +0.049   0         0      n/a        ``eco_closure.rst``
                  for nets without  (both modes,                                 (ff)
                  wires             3 corners)
+20  1d493b9      clean clone, 12   first ECO      -1.026     -51.865   -0.094   0         182    566,979    ``clean_closure.rst``
+                 threads, one-hot  round          (filled)             (ff)
+                 select, margin    (DRT-1231,
+                 0.14              stopped)
+21  1d493b9      as 20, to         detailed       n/a        n/a       n/a      n/a       n/a    566,979    ``clean_closure.rst``
+                 detailed          placement
+                 placement         (identical to
+                                   20)
+22  6fdc066      clean clone, 12   full sign-off  +0.017     0.000     +0.050   0         0      819,760    ``clean_closure.rst``
+                 threads, pin-cut  (port skew                                   (ff)
+                 nets, three       failed)
+                 gates a tap
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

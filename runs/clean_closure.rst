@@ -131,3 +131,66 @@ Run 21 is ``make detail-place NUM_CORES=12`` in another fresh clone of run 20's 
 stage database from the floorplan to detailed placement, the placed netlist and the scan chain
 report are byte-identical to run 20's. The synthesized netlists differ only in the source paths
 that Yosys writes into its attributes. The routed stages were not repeated.
+
+Run 22: clean run with both fixes
+---------------------------------
+
+Run 22 is ``make signoff NUM_CORES=12`` in a fresh clone of commit 6fdc066 (the one-hot select, the
+ECO margin of 0.14 ns, the pin-cut nets, at most three gates a tap). It ran every stage from
+synthesis in 184 minutes and ended ``SIGNOFF FAIL`` on one item of 28 checks: port skew at ss.
+Its placed database is byte-identical to run 20's.
+
+=============================================  ==============  ==============
+stage (ss unless named)                        run 20          run 22
+=============================================  ==============  ==============
+gates moved to a tap, most on one net          39, 16          28, 3
+ungated registers' latency at the tree, ss     4.146 to 5.316  4.146 to 5.181
+global route, after repair                     -0.256 ns       -0.032 ns
+filled, extracted (first ECO round's input)    -1.026 ns,      -0.578 ns,
+                                               TNS -51.9       TNS -3.9
+first round's repair (estimate)                -0.374 ns       +0.093 ns
+after the first round, extracted               stopped         +0.022 ns
+sign-off, setup at ss                          n/a             +0.017 ns
+sign-off, hold at ff                           n/a             +0.050 ns
+=============================================  ==============  ==============
+
+Each round found and rerouted its pin-cut nets (three in the first round, among them ``RESET_B`` of
+``u_estimator.g_state[0].state[81]``, which run 20's scan had listed too), and no round stopped.
+The rounds changed 256, 20 and 0 cells' nets and left 0 router markers and 0 antenna nets. The first
+round's repair estimated +0.093 ns and the extracted result was +0.022 ns, a gap of 71 ps against
+the 88 ps of run 19. The second and third rounds found no move that raised the four endpoints under
+the margin.
+
+The worst setup path at ss is now ``u_link.config_address[14]`` to ``u_interlock.trip_set[0]``
+(+0.017 ns). The filter loop's worst endpoint is +0.164 ns (``u_link.config_address[6]``, which is
+the link's probe Q register, to ``probe_q_value[12]``), and from the one-hot select +0.346 ns:
+
+=====================================  ===============================================  ==========
+run                                    worst path into the filter loop at sign-off      slack ns
+=====================================  ===============================================  ==========
+19 (RTL of bd1a643)                    ``u_link.sample_cavity[1]`` to                   -0.011
+                                       ``probe_i_value[10]``
+22 (RTL of b1bff1f)                    ``u_link.config_address[6]`` to                  +0.164
+                                       ``probe_q_value[12]``
+22, from the select                    ``u_link.sample_select[2]`` to                   +0.346
+                                       ``probe_i_value[3]``
+=====================================  ===============================================  ==========
+
+Sign-off (``runs/run22/signoff_checks.txt``, ``signoff_summary.txt``):
+
+::
+
+    FAIL  clocks       15 of 16 items passed, 873 s
+            fail port_skew/func/ss_100C_1v60/clk_rf: 0.6864 ns (at most 0.5), u_playback.drive_cavity[1]$_DFF_PN0_/CLK at 5.72, mean 5.033; 3 of 718 port registers over
+    PASS  drc          3 of 3 items passed, 2724 s
+    SIGNOFF FAIL cavity_feedforward (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The scan shift simulation, the four-state simulation, the reset-domain check and the approved-cell
+check all passed on its final netlist (``runs/run22/project_checks.txt``).
+
+The three late port registers are ``u_playback.drive_cavity[1]`` (5.720 ns), ``piezo_value[14]``
+and ``u_link.forward_q[0]``. The ECO's port-register step delays early registers only, and it
+measured them against the mean of the 720 port registers (4.926 ns in this database), while
+sign-off takes the mean of every register on the clock (5.033 ns over 9,661 pins). The step now
+takes sign-off's mean, and a register over 0.45 ns late moves to the net ahead of its clock buffer
+when that net is not over 0.3 ns early; both clock nets lose their wires and are routed again.

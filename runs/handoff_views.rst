@@ -166,5 +166,28 @@ Not checked
 * The SPEF, netlist and GDS are copies of run 19's files. Their checksums match the originals and
   they were not read otherwise, beyond the GDS pins and the netlist's cells.
 * No chip-level routing, DRC or LVS was run on the chip top.
-* Run 20 will rebuild the block with a small RTL change. Pin positions, clock-tree arcs, antenna
-  areas, reference pins and the comparison figures above are run 19's and have to be read again.
+* The figures above are run 19's. Run 22's read-back follows.
+
+Run 22
+------
+
+``make handoff`` ran inside run 22's ``make signoff`` (commit 6fdc066), and ``make handoff-readback
+NUM_CORES=2`` ran on its build folder beside the sign-off run. Every comparison passed, and each
+refused its broken copy first.
+
+======================================  ==============================================================
+comparison                              run 22
+======================================  ==============================================================
+LEF against GDS pins                    784 signal pins agree (west met3 394, east met3 257, north
+                                        met2 95, south met2 38); 9 ``vccd1`` and 8 ``vssd1`` straps;
+                                        0 differences
+LEF against Liberty names               784 signal and 2 supply pins in all three views, 0 differences
+chip top against the flat block         largest model minus flat: ss +0.0076 ns (``trip[6]`` output),
+                                        tt +0.0047 ns, ff +0.0031 ns (``diag_tdata[23]``); inputs
+                                        within 0.0001 ns; 0 differences over 0.010 ns
+cell check on the chip netlist          105,004 cells, 0 errors; the copy with a latch refused
+======================================  ==============================================================
+
+The hand-off folder holds the GDS (148,952,488 bytes), LEF (148,885), netlist (13,019,076), the SDC
+of each mode (352,427 and 352,460), the three Liberty views (about 618,300 each), the three SPEF files
+(120 to 124 MB) and the approved-cell list with its check.
