@@ -8,8 +8,9 @@ what the chip top must provide and what it may assume, the views that it receive
 stages that build the block. The physical plan itself is derived in *Cavity estimation and adaptive
 feedforward: specification* (Physical plan).
 
-Figures marked "run 19" come from run 19 (commit e2024bf), the last full build at the time of
-writing. They move with every rebuild and are to be read again from the next one.
+Figures marked "run 19" come from run 19 (commit e2024bf), and those marked "run 22" from run 22
+(commit 6fdc066, the clean ``make signoff``). They move with every rebuild and are to be read again
+from the next one.
 
 Hand-off views
 --------------
@@ -240,19 +241,21 @@ Standard cells and SRAMs share them.
   and nowhere else. ``scripts/power_sources.tcl`` writes them from the routed database into the
   sign-off configuration.
 
-Run 19's static IR analysis at tt, with ideal supplies at the feed points and 164.9 mW in the block
-(66.6 mW of it in the SRAMs), gives the block's own drop. The chip grid's drop to the strap ends adds
+Run 22's static IR analysis at tt, with ideal supplies at the feed points and 164.5 mW in the block
+from the sustained workload's activity (66.6 mW of it in the SRAMs, 18.8 mW in the clock trees),
+gives the block's own drop. The whole current enters through ``vccd1`` and leaves through
+``vssd1``. The chip grid's drop to the strap ends adds
 to it, and the sum must stay within 2.5% of 1.8 V (45 mV):
 
 ==========  ================  ================  ===========================  =====================
 rail        block, worst      block, average    left for the chip grid       mean current per feed
 ==========  ================  ================  ===========================  =====================
-``vccd1``   24.7 mV (1.37%)   14.6 mV           20.3 mV (1.13%)              5.1 mA
-``vssd1``   26.6 mV (1.48%)   16.6 mV           18.4 mV (1.02%)              5.7 mA
+``vccd1``   24.6 mV (1.37%)   14.7 mV           20.4 mV (1.13%)              5.1 mA
+``vssd1``   26.5 mV (1.47%)   16.7 mV           18.5 mV (1.03%)              5.7 mA
 ==========  ================  ================  ===========================  =====================
 
 All figures in this table are estimates (see SRAM views below). The largest branch current in the
-block's grid in run 19 was 8.9 mA on ``vccd1`` and 6.8 mA on ``vssd1``.
+block's grid in run 22 was 8.8 mA on ``vccd1`` and 6.8 mA on ``vssd1``.
 
 Keep-outs
 ---------
@@ -292,7 +295,7 @@ and sign-off use it at every corner, with a 0.90 and 1.10 cell derate on the SRA
 rest on it and are estimates:
 
 * the block's flat timing on paths that start or end at an SRAM pin, at ss and ff;
-* the block's power (run 19: 164.9 mW, 66.6 mW of it in the SRAMs), the IR drop and what remains
+* the block's power (run 22: 164.5 mW, 66.6 mW of it in the SRAMs), the IR drop and what remains
   for the chip grid.
 
 No port arc of the Liberty views passes through an SRAM, since every port is registered inside the
