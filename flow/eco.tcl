@@ -229,35 +229,10 @@ proc arrival_of {pin clock} {
     return [sta::time_sta_ui [dict get $times $clock ss]]
 }
 
-# A port register over 0.45 ns late moves to the net ahead of its clock buffer, when that net's
-# arrival is not over 0.3 ns early. Run 22's tree clocked u_playback.drive_cavity[1] and two more
-# port registers up to 0.69 ns after the mean at ss. Both clock nets lose their wires and are
-# routed again.
+# A port register over 0.45 ns late is reported, not moved. Moving one to the net ahead of its clock
+# buffer fixed run 22's three late port registers in a fourth round but put 510 ps of clock slew on
+# each of their clock pins at tt, against 150.
 set port_late_limit 0.45
-set moved_clock_nets {}
-proc move_late_register {handle pin arrival mean clock} {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "*__clkbuf_*" [[[$driver getInst] getMaster] getName]]} {
-        puts $handle [format "port_register_late %s %+.3f ns: left, no clock buffer drives it" \
-            [get_full_name $pin] [expr {$arrival - $mean}]]
-        return
-    }
-    set buffer [[$driver getInst] getName]
-    set parent [[[$driver getInst] findITerm A] getNet]
-    set predicted [arrival_of [get_pins $buffer/A] $clock]
-    if {$parent eq "NULL" || $predicted eq "" || $predicted < $mean - $::port_early_limit} {
-        puts $handle [format "port_register_late %s %+.3f ns: left, the net ahead of %s would be early" \
-            [get_full_name $pin] [expr {$arrival - $mean}] $buffer]
-        return
-    }
-    $iterm disconnect
-    $iterm connect $parent
-    lappend ::moved_clock_nets [$net getName] [$parent getName]
-    puts $handle [format "port_register_move %s from %s to %s, arrival %.3f ns, ahead of the buffer %.3f, mean %.3f" \
-        [get_full_name $pin] [$net getName] [$parent getName] $arrival $predicted $mean]
-}
 
 sta::worst_slack_cmd max
 set port_registers [port_register_names]
@@ -284,14 +259,10 @@ foreach clock {clk_rf clk_diag} {
     if {$early > $port_register_limit} {
         error "$early port registers on $clock are over $port_early_limit ns early: more than $port_register_limit delay buffers"
     }
-    set late [llength [lsearch -all -inline -not [lmap entry $pins {expr {[lindex $entry 1] > $mean + $port_late_limit}}] 0]]
-    if {$late > $port_register_limit} {
-        error "$late port registers on $clock are over $port_late_limit ns late: more than $port_register_limit clock moves"
-    }
     foreach entry $pins {
         lassign $entry pin arrival
         if {$arrival > $mean + $port_late_limit} {
-            move_late_register $handle $pin $arrival $mean $clock
+            puts $handle [format "port_register_late %s %+.3f ns: left" [get_full_name $pin] [expr {$arrival - $mean}]]
             continue
         }
         if {$arrival >= $mean - $port_early_limit} continue
@@ -519,13 +490,6 @@ proc pin_cut_nets {} {
         }
     }
     return $found
-}
-
-foreach name [lsort -unique $moved_clock_nets] {
-    set net [[block] findNet $name]
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
 }
 
 set handle [open $report_file a]

@@ -77,6 +77,10 @@ of each run that decided something is in the file named in the last column.
                  threads, pin-cut  (port skew                                   (ff)
                  nets, three       failed)
                  gates a tap
+23  f70a236      fourth ECO round  parasitics,    +0.004     0.000     +0.050   0         0      n/a        ``clean_closure.rst``
+                 on 22, late port  clocks, slack                                (ff)
+                 registers moved   (clock slew
+                                   failed)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

@@ -194,3 +194,37 @@ measured them against the mean of the 720 port registers (4.926 ns in this datab
 sign-off takes the mean of every register on the clock (5.033 ns over 9,661 pins). The step now
 takes sign-off's mean, and a register over 0.45 ns late moves to the net ahead of its clock buffer
 when that net is not over 0.3 ns early; both clock nets lose their wires and are routed again.
+
+Fourth round on run 22's database
+---------------------------------
+
+The step of f70a236 ran as a fourth ECO round (run 23) on run 22's routed database (4 threads, the round's
+own report ``6_4_eco.txt``), followed by the final stage and ``signoff run --only
+parasitics,clocks,slack`` (10 threads). The round measured a mean of 5.031 ns over 9,675 register
+clock pins (sign-off: 5.033), found exactly the three late registers, and moved them:
+
+::
+
+    port_register_move u_link.forward_q[0]$_DFF_P_/CLK from clknet_leaf_105_clk_rf_regs to clknet_5_9_0_clk_rf_regs, arrival 5.602 ns, ahead of the buffer 5.043, mean 5.031
+    port_register_move u_playback.drive_cavity[1]$_DFF_PN0_/CLK from eco_clock_6_1_eco_83_net to clknet_leaf_189_clk_rf_regs, arrival 5.715 ns, ahead of the buffer 5.394, mean 5.031
+    port_register_move u_playback.piezo_value[14]$_DFF_PN0_/CLK from eco_clock_6_1_eco_86_net to clknet_leaf_189_clk_rf_regs, arrival 5.671 ns, ahead of the buffer 5.360, mean 5.031
+
+With the corrected mean it also gave seven ``u_through_bus.out_data`` registers 0.318 ns early a
+delay buffer. The round routed to 0 markers and left 2 antenna nets.
+
+===============================  ======================  ======================
+sign-off item                    run 22                  fourth round
+===============================  ======================  ======================
+port skew at ss, clk_rf          0.686 ns, 3 over        0.411 ns, 0 over
+clock slew at tt                 135.2 ps                509.8 ps at
+                                                         ``u_link.forward_q[0]``,
+                                                         3 pins over 150
+setup at ss                      +0.017 ns               +0.004 ns
+hold at ff                       +0.050 ns               +0.050 ns
+===============================  ======================  ======================
+
+The moved clock pins hang on long wires of upper tree nets, so the move trades the port skew miss
+for a clock slew miss. The move was taken out of the ECO again; the script keeps the sign-off mean
+and reports late port registers without moving them. A buffer at the register fed from an earlier
+net, or the tree stage balancing the port registers, was not tried. Antenna, DRC, LVS and the other
+checks were not run on this database.
