@@ -26,7 +26,7 @@ proc read_tree_constraints {name} {
 proc load_tree_stage {name {parasitics placement}} {
     read_db $::build/$name.odb
     apply_dont_use
-    source $::platform/setRC.tcl
+    set_corner_rc
     set_routing_layers -signal met1-met4 -clock met3-met4
     estimate_parasitics -$parasitics
     read_tree_constraints $name
@@ -49,8 +49,12 @@ proc timing_summary {label report} {
     close $handle
 }
 
+# Every repair after placement keeps a buffer within this distance of its loads (see the
+# specification's Electrical section for its derivation from the slew limit at ss).
+set max_wire_length 300
+
 proc repair_both_corners {} {
-    repair_design
+    repair_design -max_wire_length $::max_wire_length
     repair_timing -setup -hold -hold_margin $::hold_margin -repair_tns 100 -verbose
 }
 

@@ -38,11 +38,44 @@ proc apply_dont_use {} {
 
 source $::root/flow/checks.tcl
 
+# PARASITIC ESTIMATES
+# The platform's layer RC (setRC.tcl) follows the kit's nominal extraction, while the flow's
+# extraction and sign-off read the maximum interconnect at ss and the minimum at ff. Between run 30's
+# final SPEF files the maximum rules gave a median 1.06 to 1.09 times the nominal capacitance and
+# 1.20 to 1.24 times the resistance on nets over 10 fF, and the minimum rules 0.88 and 0.83 to 0.86,
+# and global-route estimates on the nominal values came out up to 0.74 ns optimistic at ss against
+# extraction on the same paths (run 30, 5_1_grt against 5_3_fill). Each corner's estimate therefore
+# scales the platform's values by these factors.
+set corner_rc_factors {ss {1.07 1.20} ff {0.885 0.85}}
+proc set_corner_rc {} {
+    source $::platform/setRC.tcl
+    set handle [open $::platform/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $text]
+    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text]
+    if {[llength $layers] != 24 || [llength $vias] != 15} {
+        error "setRC.tcl: expected 6 layers and 5 vias, read [expr {[llength $layers] / 4}] and [expr {[llength $vias] / 3}]"
+    }
+    foreach {corner factors} $::corner_rc_factors {
+        lassign $factors cap_factor res_factor
+        foreach {_ layer capacitance resistance} $layers {
+            set_layer_rc -layer $layer -capacitance [expr {$capacitance * $cap_factor}] \
+                -resistance [expr {$resistance * $res_factor}] -corner $corner
+        }
+        foreach {_ via resistance} $vias {
+            set_layer_rc -via $via -resistance [expr {$resistance * $res_factor}] -corner $corner
+        }
+        set_wire_rc -signal -layer met1 -corner $corner
+        set_wire_rc -clock -layer met3 -corner $corner
+    }
+}
+
 # STAGE DATABASES
 proc load_stage {name} {
     read_db $::build/$name.odb
     apply_dont_use
-    source $::platform/setRC.tcl
+    set_corner_rc
     set_routing_layers -signal met1-met4 -clock met3-met4
     read_constraints $::root/constraints/func.sdc $name
 }

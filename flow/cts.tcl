@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/common.tcl
 source $::env(ROOT)/flow/backend.tcl
 load_stage 3_3_placed
+source $root/flow/clock_balance.tcl
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set report_file $build/reports/cts.txt
@@ -26,12 +27,15 @@ foreach macro [sram_instances] {
 # TREES
 # Clock buffers of drive 16 are approved for the trees alone, so they are released for this
 # command only. The tree builder's dummy loads would be drive-16 cells that drive nothing, which
-# the cell check refuses. Root nets keep the default wiring: a non-default rule on them stopped
-# later repair.
+# the cell check refuses. The trunk is built of clkbuf_16 and the leaves of clkbuf_8, sized as the
+# specification's clock-tree section derives; the builder keeps its buffers off the SRAMs. The
+# root and trunk nets get their wiring rule after the repair below (see CLOCK ROUTING).
+set tree_args {-sink_clustering_enable -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
+    -tree_buf sky130_fd_sc_hd__clkbuf_16 -obstruction_aware}
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_16 */sky130_fd_sc_hd__clkinv_16}]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    {*}$tree_args -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 apply_dont_use
 
 # The clock gate above a clock pin or buffer output: "" when only buffers lie between it and the
@@ -202,32 +206,40 @@ proc drop_delay {gate added} {
     odb::dbNet_destroy $net
 }
 
-estimate_parasitics -placement
-set means [branch_means ss]
-set target [dict get $means ungated]
-set handle [open $report_file a]
-dict for {name mean} $means {
-    set error [expr {$mean - $target}]
-    if {$name eq "ungated" || $error >= -$tolerance} continue
-    set gate [[block] findInst $name]
-    regsub -all {[^A-Za-z0-9]+} $name _ label
-    set candidates {}
-    foreach {cell delay} $delays {
-        if {$delay + $error <= $tolerance} { lappend candidates $cell }
-    }
-    foreach cell $candidates {
-        set added [add_delay $gate $cell "${label}_delay"]
-        estimate_parasitics -placement
-        set after [expr {[dict get [branch_means ss] $name] - $target}]
-        if {$after <= $tolerance} {
-            puts $handle [format "gate_delay %s %s from %+.3f to %+.3f ns (ss)" $name $cell $error $after]
-            break
+# A second pass chains a second cell where one is not enough (the through-bus output stage's gate
+# sat 1.4 ns early on a first try of this tree).
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set means [branch_means ss]
+    set target [dict get $means ungated]
+    set handle [open $report_file a]
+    dict for {name mean} $means {
+        set error [expr {$mean - $target}]
+        if {$name eq "ungated" || $error >= -$tolerance} continue
+        set gate [[block] findInst $name]
+        regsub -all {[^A-Za-z0-9]+} $name _ label
+        set candidates {}
+        foreach {cell delay} $delays {
+            if {$delay + $error <= $tolerance} { lappend candidates $cell }
         }
-        drop_delay $gate $added
+        foreach cell $candidates {
+            set added [add_delay $gate $cell "${label}_delay$pass"]
+            estimate_parasitics -placement
+            set after [expr {[dict get [branch_means ss] $name] - $target}]
+            if {$after <= $tolerance} {
+                puts $handle [format "gate_delay %s %s from %+.3f to %+.3f ns (ss)" $name $cell $error $after]
+                break
+            }
+            drop_delay $gate $added
+        }
     }
+    close $handle
 }
-close $handle
 
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a leaf of its own: a clkbuf_4 beside the pin, driven by the net that
+# drives the nearest ungated leaf buffer, so the pin is clocked about when that leaf's registers are
+# and no long leaf wire (run 30: up to 695 um to the leaf driver) sets its slew.
 set leaves [ungated_leaves]
 if {![llength $leaves]} {
     error "no ungated clk_rf leaf found for the SRAM clock pins"
@@ -245,17 +257,30 @@ foreach iterm $sram_clock_pins {
             set best [list $distance $net]
         }
     }
-    lassign $best distance net
-    $iterm connect $net
-    puts $handle [format "sram_clock %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$net getName] [microns $distance]]
+    lassign $best distance leaf_net
+    set parent [[[[$leaf_net getFirstOutput] getInst] findITerm A] getNet]
+    regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ label
+    set buffer [insert_clock_buffer sram_clock_$label sky130_fd_sc_hd__clkbuf_4 $parent [list $iterm] $px $py]
+    puts $handle [format "sram_clock %s/%s on its own clkbuf_4 from %s (leaf %s, %.1f um away)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] [$leaf_net getName] \
+        [microns $distance]]
 }
 close $handle
+
+# PORT REGISTERS AND CLOCK SINKS
+# Sign-off holds each register on a port path within 0.5 ns of the mean arrival of every register
+# clock pin on its clock, and every clock pin to 0.15 ns of slew at tt. Both are settled here, on
+# placement parasitics, so that no later stage moves a register or adds a clock cell.
+estimate_parasitics -placement
+balance_port_registers $report_file
+estimate_parasitics -placement
+buffer_slow_clock_sinks $report_file
 
 # LEGALISATION
 detailed_placement
 estimate_parasitics -placement
 read_tree_constraints 4_1_cts
+clock_tree_summary tree $report_file
 
 # TREE REPORT
 # Latency at each corner of the registers on ungated leaves, of each gated branch and of the SRAM pins.
@@ -305,6 +330,39 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 timing_summary repaired $report_file
+clock_tree_summary repaired $report_file
+
+# CLOCK ROUTING
+# The root and trunk nets (the clock ports' nets and every net that a clock cell drives and that
+# reaches only clock cells) get double spacing on met3 and met4, where clock nets are routed. The
+# builder's own rule stays off and the rule goes on after the repair above, since repair_timing
+# after a tree built with one can stop with ODB-0445 in this OpenROAD build.
+proc is_clock_cell {inst} {
+    return [regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|sdlclkp)_\d+$} [[$inst getMaster] getName]]
+}
+create_ndr -name clock_trunk -spacing {met3:met4 *2}
+set trunk_rule [[block] findNonDefaultRule clock_trunk]
+set trunks {}
+foreach net [[block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getName] ni {clk_rf clk_diag} && ($driver eq "NULL" || ![is_clock_cell [$driver getInst]])} continue
+    set loads 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        if {![is_clock_cell [$iterm getInst]]} {
+            set trunk 0
+            break
+        }
+    }
+    if {!$trunk || !$loads} continue
+    $net setNonDefaultRule $trunk_rule
+    lappend trunks [$net getName]
+}
+set handle [open $report_file a]
+puts $handle "clock_trunk_nets [llength $trunks] with double spacing on met3 and met4"
+close $handle
 
 global_connect
 check_supplies

@@ -13,6 +13,18 @@ estimate_parasitics -placement
 repair_design -max_wire_length 300
 
 # LEGALISATION
+# The SRAM read-capture registers, fixed beside their dout1 pins since the drivers stage, are only
+# legalised from here on.
+foreach macro [sram_instances] {
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^dout1\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getInst] getPlacementStatus] eq "FIRM" && [[[$load getInst] getMaster] isSequential]} {
+                [$load getInst] setPlacementStatus PLACED
+            }
+        }
+    }
+}
 # The legaliser takes a partial blockage for a full one, and cells in the strips between the SRAMs
 # and the core edge then lie too far from any legal row. The partial blockages have served global
 # placement and go; the soft ones at the channel mouths stay.

@@ -59,9 +59,9 @@ proc find_spots {px py} {
 }
 
 set pins {}
-foreach sram [sram_instances] {
-    set sram_name [$sram getName]
-    foreach iterm [$sram getITerms] {
+foreach macro [sram_instances] {
+    set sram_name [$macro getName]
+    foreach iterm [$macro getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![regexp {^(addr0|addr1|wmask0)\[} $pin]} continue
         if {[$iterm getNet] eq "NULL"} {
@@ -181,6 +181,61 @@ dict for {root members} $clusters {
 puts "SRAM pin drivers placed: $count"
 if {$count != 154} {
     error "expected 154 SRAM pin drivers, placed $count"
+}
+
+# SRAM READ-CAPTURE REGISTERS
+# Each dout1 pin drives one register, which captures the read data after the falling edge. The
+# macro's output is limited to 27.56 fF, so that register is fixed in a free row within 20 um of its
+# pin, nearest first, and stays there through global placement; detailed placement only legalises
+# it. Its net is dont-touch, so no buffer comes between pin and register. Run 30 left these
+# registers 55 to 147 um away, and its first ECO round buffered 15 dout1 nets that were over the
+# limit on extracted wires.
+set capture_reach 20.0
+set captures {}
+foreach macro [sram_instances] {
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^dout1\[} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && [$other isInputSignal]} { lappend loads $other }
+        }
+        set register [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![[$register getMaster] isSequential]} {
+            error "[$macro getName]/[[$iterm getMTerm] getName] does not drive one register alone"
+        }
+        set box [$iterm getBBox]
+        lappend captures [list $register $net [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]] "[$macro getName]/[[$iterm getMTerm] getName]"]
+    }
+}
+set reach $capture_reach
+set taken [dict create]
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    dict lappend taken [format %.3f [microns [$box yMin]]] [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+set placed_captures 0
+foreach entry [lsort -real -index 2 $captures] {
+    lassign $entry register net px py name
+    set driver_width [microns [[$register getMaster] getWidth]]
+    set spots [find_spots $px $py]
+    if {![llength $spots]} {
+        error [format "no free row within %.0f um of %s at (%.2f, %.2f)" $reach $name $px $py]
+    }
+    lassign [lindex $spots 0] distance x y orient
+    $register setOrient $orient
+    $register setLocation [dbu $x] [dbu $y]
+    $register setPlacementStatus FIRM
+    dict lappend taken [format %.3f $y] [list $x [expr {$x + $driver_width}]]
+    $net setDoNotTouch 1
+    incr placed_captures
+}
+puts "SRAM read-capture registers placed: $placed_captures"
+if {$placed_captures != 224} {
+    error "expected 224 SRAM read-capture registers, placed $placed_captures"
 }
 
 # Only the net to the pin is dont-touch, so nothing comes between driver and pin; the driver

@@ -3,7 +3,7 @@ source $::env(ROOT)/flow/common.tcl
 read_verilog $build/synth.v
 link_design cavity_feedforward
 apply_dont_use
-source $platform/setRC.tcl
+set_corner_rc
 read_constraints $root/constraints/func.sdc 1_synth
 
 # OUTLINE

@@ -17,19 +17,70 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# The root and trunk nets' capacitance on placement estimates, before the router runs, to compare
+# with their routes below.
+set trunk_rule [[block] findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+    error "the tree stage left no clock_trunk rule"
+}
+proc trunk_nets {} {
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+proc net_capacitance {net} {
+    return [sta::Net_capacitance [get_nets [$net getName]] [sta::find_scene ss] max]
+}
+set placed_capacitance [dict create]
+foreach net [trunk_nets] {
+    dict set placed_capacitance [$net getName] [net_capacitance $net]
+}
+if {![dict size $placed_capacitance]} {
+    error "no clock net carries the clock_trunk rule"
+}
+
 # The router stops on any overflow, so a routed stage has none.
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
 
-# REPAIR ON ROUTED PARASITICS
+# CLOCK ROOTS AND TRUNKS
+# Each trunk net's capacitance on its global route against its placement estimate. In run 27 the
+# clk_rf root's route went round an SRAM (0.593 pF against 0.241 in run 22) and setup fell to
+# -0.851 ns after repair; a root or trunk net that comes out more than 1.5 times its estimate and
+# over 0.05 pF stops the stage here, before any repair is spent on it.
 estimate_parasitics -global_routing
+set handle [open $report_file a]
+set detours {}
+dict for {name placed} $placed_capacitance {
+    set net [[block] findNet $name]
+    set routed [net_capacitance $net]
+    set ratio [expr {$placed > 0 ? $routed / $placed : 0.0}]
+    if {$name in {clk_rf clk_diag} || $ratio > 1.5} {
+        puts $handle [format "clock_trunk %s placed_pf %.4f routed_pf %.4f ratio %.2f" $name \
+            [expr {$placed * 1e12}] [expr {$routed * 1e12}] $ratio]
+    }
+    if {$ratio > 1.5 && $routed > 0.05e-12} { lappend detours $name }
+}
+puts $handle "clock_trunk_nets [dict size $placed_capacitance] detoured [llength $detours]"
+close $handle
+if {[llength $detours]} {
+    error "clock trunk nets detoured by the global route: [join $detours {, }]"
+}
+
+# REPAIR ON ROUTED PARASITICS
 timing_summary routed $report_file
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
+# Setup is repaired with a margin for what global-route estimates miss against extraction. On
+# nominal layer RC that gap reached 0.74 ns at ss (run 30); with each corner's RC scaled as in
+# flow/common.tcl the margin covers the rest: detours of the detailed router and coupling.
+set grt_setup_margin 0.15
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt

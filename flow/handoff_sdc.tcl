@@ -1,7 +1,7 @@
 source $::env(ROOT)/flow/common.tcl
 set mode $::env(HANDOFF_MODE)
 read_db $build/final.odb
-source $platform/setRC.tcl
+set_corner_rc
 
 # MODE CONSTRAINTS
 # The port budgets' reference pins are taken at the mean clock arrival on placement parasitics, as in

@@ -123,42 +123,68 @@ fix_stage {u_through_bus.out_*} dac_out east
 global_placement -density 0.4 -overflow 0.3 -pad_left 0 -pad_right 0
 
 # HIGH-FANOUT NETS
-# The shift enable (about 9,600 loads) and the reset trees stall the resizer, which re-reduces
-# their whole RC tree after every change, so they get a two-level buffer tree by location first:
-# one buf_4 for the loads of each 150 um tile, one buf_8 for each group of 4 x 4 tiles.
-proc cluster_net {net tile level} {
-    set groups [dict create]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set box [$inst getBBox]
-        set key [list [expr {int([microns [$box xMin]] / $tile)}] [expr {int([microns [$box yMin]] / $tile)}]]
-        dict lappend groups $key $iterm
-    }
-    set count 0
-    dict for {key iterms} $groups {
-        set x 0
-        set y 0
-        foreach iterm $iterms {
-            set box [[$iterm getInst] getBBox]
-            set x [expr {$x + [$box xMin]}]
-            set y [expr {$y + [$box yMin]}]
-        }
-        set x [expr {$x / [llength $iterms]}]
-        set y [expr {$y / [llength $iterms]}]
-        set leaf [odb::dbNet_create [block] "[$net getName]_${level}_[join $key _]"]
-        foreach iterm $iterms {
+# The scan enable (about 9,800 loads), the reset trees (rst_n about 3,400, diag_rst_n about 100)
+# and test_mode, which also reaches the clock gates' test enables, get a planned buffer tree here,
+# from the first placement: the loads are split by place (alternately at the median x and y) into
+# groups of at most 24, each driven by a buf_4 at its centre; the leaf buffers are grouped again in
+# twelves under a buf_8, and so on until at most twelve buffers hang on the original driver. The
+# specification's Electrical section derives the group sizes from the 0.75 ns slew aimed at on these
+# nets at ss. Every net inside a tree is dont-touch, so the later repairs keep the tree as planned;
+# the net from the original driver stays open to them.
+proc split_groups {members size} {
+    if {[llength $members] <= $size} { return [list $members] }
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_groups [lrange $sorted $half end] $size]]
+}
+
+# One level: each group of ITERMS (with their places) gets a buffer of CELL at its centre, on a new
+# dont-touch net; returns the buffers' inputs with their places.
+proc buffer_level {net members size cell level} {
+    set inputs {}
+    set index 0
+    foreach group [split_groups $members $size] {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+        set name "[$net getName]_tree${level}_$index"
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] ${name}_buffer]
+        set output [odb::dbNet_create [block] $name]
+        foreach member $group {
+            set iterm [lindex $member 0]
             $iterm disconnect
-            $iterm connect $leaf
+            $iterm connect $output
         }
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::tile_buffer] "[$net getName]_${level}_buffer_[join $key _]"]
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
+        [$buffer findITerm X] connect $output
+        $output setDoNotTouch 1
         $buffer setLocation [expr {int($x)}] [expr {int($y)}]
         $buffer setPlacementStatus PLACED
-        incr count
+        lappend inputs [list [$buffer findITerm A] [expr {int($x)}] [expr {int($y)}]]
+        incr index
     }
-    return $count
+    return $inputs
+}
+
+proc plan_tree {net} {
+    set members {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set loads [llength $members]
+    set members [buffer_level $net $members 24 sky130_fd_sc_hd__buf_4 1]
+    set levels [list [llength $members]]
+    for {set level 2} {[llength $members] > 12} {incr level} {
+        set members [buffer_level $net $members 12 sky130_fd_sc_hd__buf_8 $level]
+        lappend levels [llength $members]
+    }
+    puts "[$net getName]: $loads loads under a planned tree of [join $levels { + }] buffers"
 }
 
 proc is_clock_net {net} {
@@ -170,13 +196,11 @@ proc is_clock_net {net} {
 
 foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    if {[llength [$net getITerms]] <= 500 || [is_clock_net $net]} continue
     set name [$net getName]
-    set ::tile_buffer sky130_fd_sc_hd__buf_4
-    set leaves [cluster_net $net 150.0 tile]
-    set ::tile_buffer sky130_fd_sc_hd__buf_8
-    set branches [cluster_net $net 600.0 branch]
-    puts "$name: $leaves tile buffers under $branches branch buffers"
+    set planned [expr {[llength [$net getITerms]] > 500 || $name eq "diag_rst_n" \
+        || [string match "scan_en_buffered*" $name] || [string match "test_mode_buffered*" $name]}]
+    if {!$planned || [is_clock_net $net]} continue
+    plan_tree $net
 }
 
 # SRAM INPUT REGISTERS

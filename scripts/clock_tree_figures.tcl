@@ -131,3 +131,25 @@ foreach clock {clk_rf clk_diag} {
     }
 }
 report_clock_skew
+
+# PORT SKEW, INSERTION DELAY AND CLOCK ROOTS
+# The port registers' largest distance from their clock's mean arrival and each clock's register
+# insertion delay at ss and ff (flow/clock_balance.tcl), and each root and trunk net (the nets that
+# carry the tree stage's clock_trunk rule): its routed length where the database has wires, and its
+# capacitance at ss and ff.
+source $root/flow/clock_balance.tcl
+clock_tree_summary $stage -
+set trunks 0
+foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    incr trunks
+    set length [expr {[$net getWire] eq "NULL" ? "unrouted" : [format %.1f [microns [[$net getWire] getLength]]]}]
+    set capacitances {}
+    foreach corner {ss ff} {
+        lappend capacitances [format %.4f [expr {[sta::Net_capacitance [get_nets [$net getName]] \
+            [sta::find_scene $corner] [expr {$corner eq "ss" ? "max" : "min"}]] * 1e12}]]
+    }
+    puts [format "clock trunk %-48s length_um %s capacitance_pf ss %s ff %s" [$net getName] $length {*}$capacitances]
+}
+puts "clock trunk nets $trunks"
+
