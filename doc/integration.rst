@@ -429,10 +429,13 @@ target                 database                work
 ``pdn``                ``2_5_pdn.odb``         rails, met4 and met5 straps, SRAM grids
 ``scan``               ``2_6_scan.odb``        scan flops for all but the synchroniser first stages,
                                                shift enable connected
-``drivers``            ``2_7_drivers.odb``     one fixed ``buf_8`` beside each limited SRAM pin
+``drivers``            ``2_7_drivers.odb``     one fixed ``buf_8`` beside each limited SRAM pin, each
+                                               SRAM read-capture register fixed within 20 um of its
+                                               ``dout1`` pin
 ``place``              ``3_1_place.odb``       port buffers, through-bus stages fixed beside their
-                                               pins, placement to 30% overflow, buffer trees by
-                                               location on nets of over 500 loads, SRAM input
+                                               pins, placement to 30% overflow, planned buffer trees
+                                               (dont-touch) on the scan enable, ``test_mode`` and the
+                                               resets, SRAM input
                                                registers held at their fan-in, then timing-driven
                                                placement; stops on an unconstrained endpoint, an
                                                illegal SRAM or an unconnected supply
@@ -443,17 +446,21 @@ target                 database                work
                                                connectivity
 ``placed-timing``      ``reports/``            setup at ss_100C_1v60 in functional mode, by unit
 ``check-floorplan``                            holds the placed block to the plan
-``cts``                ``4_1_cts.odb``         clock trees, SRAM clock pins and gate taps (see Clock
-                                               tree), setup and hold repair at both corners
+``cts``                ``4_1_cts.odb``         clock trees, SRAM clock pins, gate taps, port
+                                               registers and clock pin slew (see Clock tree), setup
+                                               and hold repair at both corners, the rule on the
+                                               root and trunk nets
 ``global-route``       ``5_1_grt.odb``         global routing on met1 to met4, which stops on any
-                                               overflow, electrical and timing repair on routed
-                                               parasitics, antenna diodes
-``detail-route``       ``5_2_route.odb``       detailed routing, four passes, one antenna round
+                                               overflow or a detoured clock trunk, electrical and
+                                               timing repair on routed parasitics (0.15 ns setup
+                                               margin), antenna diodes
+``detail-route``       ``5_2_route.odb``       detailed routing, up to 20 passes, up to three antenna
+                                               rounds
 ``fill``               ``5_3_fill.odb``        fill cells
-``eco``                ``6_1_eco.odb`` to      three rounds, each on the extracted parasitics of the
-                       ``6_3_eco.odb``         database before it (below)
-``final``              ``final.odb``           up to three antenna rounds, then the final database,
-                                               DEF, netlist, abstract LEF and SDC
+``eco``                ``6_1_eco.odb``         one round on the extracted parasitics of the filled
+                                               database, for what is over a limit (below)
+``final``              ``final.odb``           the final database, DEF, netlist, abstract LEF and
+                                               SDC; stops on a net over the antenna rule
 ``final-timing``       ``reports/``            both modes at both corners on extracted parasitics
 ``gds``                ``final.gds``           streamed with KLayout by ``scripts/stream_gds.py``
 ``handoff``            ``handoff/``            the views listed under Hand-off views, with
@@ -485,24 +492,27 @@ paths from hold repair. The flow therefore frees it after the constraint checks,
 their hold buffers at the functional clocks; sign-off's shift mode then finds them repaired.
 
 * Every repair covers ss_100C_1v60 and ff_n40C_1v95 in one session, with the SRAM's typical view at
-  both, a hold margin of 0.05 ns and the don't-use list in force.
+  both, a hold margin of 0.05 ns, buffers kept within 300 um of their loads and the don't-use list
+  in force. Parasitic estimates scale the platform's layer RC to the extraction rules of each corner
+  (specification, Parasitic estimates).
 * Global routing uses met1 to met4 with adjustments of 0.45, 0.35, 0.1 and 0.1, up to 50 congestion
-  iterations, and stops on any overflow. The electrical and timing repairs on routed parasitics come
-  first (without a setup margin), then the antenna diodes (five rounds at a 30% ratio margin).
-* Detailed routing runs four passes and one antenna round; the markers that it leaves go to the
-  ECO's router, which runs up to 24 passes. Fill cells only (no decap) are placed after it.
-* Each ECO round reads the filled, routed database with its extracted parasitics (the kit's maximum
-  rules at ss, minimum at ff, each extraction in a session of its own, because extraction spoils the
-  database in memory). In order, it moves port registers over 150 um from their leaf buffer to a
-  nearer leaf, buffers clock pins over 0.22 ns of slew at ss, moves late port registers to a leaf
-  within 80 um and gives early ones a delay cell, repairs slew and capacitance, and repairs setup
-  and hold with a setup margin of the largest gap seen between the repair's estimate and the
-  extracted result (88 ps, run 19) plus 0.05 ns. It then legalises only new and resized cells, takes
-  the wires off every net whose pins changed or moved and off nets that an earlier router window
-  cut on a pin (see DRT-1231 below), routes them with one antenna round, and fills again.
-* The final stage runs up to three more antenna rounds (diodes, incremental global route, detailed
-  routing, fill) while any net breaks the antenna rule, and stops if one still does, or if its
-  router leaves a marker.
+  iterations, and stops on any overflow, or on a clock root or trunk net whose routed capacitance is
+  over 1.5 times its placement estimate. The electrical and timing repairs on routed parasitics come
+  first, setup with a 0.15 ns margin, then the antenna diodes (five rounds at a 30% ratio margin).
+* Detailed routing runs up to 20 passes and up to three antenna rounds. Fill cells only (no decap)
+  are placed after it.
+* The ECO stage is one round on the filled, routed database with its extracted parasitics (the
+  kit's maximum rules at ss, minimum at ff, each extraction in a session of its own, because
+  extraction spoils the database in memory). It acts only on what is over a limit: a port register
+  over 0.45 ns from its clock's mean (moved to a leaf within 80 um, or delayed if early), a clock
+  pin over 0.22 ns of slew at ss, slew and capacitance over their limits, and setup or hold under
+  the margins (setup 0.14 ns: the largest gap seen between the repair's estimate and the extracted
+  result, 88 ps in run 19, plus 0.05 ns). It then legalises only new and resized cells, takes the
+  wires off every net whose pins changed or moved and off nets that an earlier router window cut on
+  a pin (see DRT-1231 below), routes them with up to three antenna rounds, fills again, and reports
+  the cells that it added, resized, moved and removed. With nothing over a limit it changes no cell
+  and says so. A net still over the antenna rule stops it.
+* The final stage writes the database and views, and stops if any net breaks the antenna rule.
 * ``final.odb`` and ``final.def`` are written before any extraction. The timing views are written
   one corner per session from ``build/.../view_constraints.sdc``, which is the functional SDC
   without its driving cells and output load.

@@ -564,6 +564,59 @@ in which the three pin limits read 0.15 ns, and the placed-timing report prints 
 the kit's view, where the pins are listed under ``[[timing.macro_pin]]`` and held to the SDC's
 design-wide 1.5 ns.
 
+SRAM read-capture registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each ``dout1`` pin drives one register, and the SRAM Liberty limits the pin's load to 27.56 fF. The
+drivers stage fixes each of the 224 registers in a free row within 20 um of its pin before global
+placement (about 4 fF of wire and 1.6 fF of ``D`` pin), and the net between them is dont-touch, so no
+buffer comes between. Detailed placement only legalises them. The register's output then carries
+the long wire into the logic, in a cycle that starts at the clock edge, where the read path would
+have had it after the SRAM's clock-to-output. The flow's final timing report gives each ``dout1``
+load against 90% of the limit. Run 30 left these registers 55 to 147 um away, and its first ECO
+round buffered 15 ``dout1`` nets that extraction put over the limit.
+
+The address, write-data and mask registers stay at the centre of their fan-in through the
+timing-driven pass, as in Floorplan above: the wire from them to the SRAM lies in a cycle that holds
+only wire, and the pins themselves are held by the fixed drivers of SRAM address pins (above). Left
+free, the placer put the learning engine's read address registers beside their SRAMs, 3 mm from the
+logic, and that cycle missed by 1.2 ns after placement.
+
+High-fanout nets and repair distance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The scan enable (9,803 loads), ``rst_n`` (about 3,400), ``diag_rst_n`` (about 100) and ``test_mode``,
+which reaches the clock gates' test enables, get a planned buffer tree in the placement stage, after
+the first global placement. The loads are split by place, alternately at the median x and y, into
+groups of at most 24, each driven by a ``buf_4`` at its centre; the ``buf_4`` inputs are grouped again
+in twelves under a ``buf_8``, and so on until at most twelve buffers hang on the original driver. The
+nets inside a tree are dont-touch, so later repairs keep it; the net from the original driver stays
+open to them.
+
+The tree aims at 0.75 ns of slew at ss, half the design's 1.5 ns limit. A ``buf_4`` at ss reaches
+0.75 ns at about 170 fF; 24 scan-enable pins are 96 fF (4.0 fF each), which leaves about 75 fF, or
+400 um of met1, for a group that spans 50 to 100 um. A ``buf_8`` reaches 0.75 ns at about 300 fF;
+twelve ``buf_4`` inputs are 29 fF, which leaves about 1,500 um of wire for a branch.
+
+Every repair after placement, after the tree, at global route and in the ECO keeps a buffer within
+300 um of its loads (``repair_design -max_wire_length 300``). The slew limit at ss alone would allow a
+``buf_4`` about 1.8 mm of met1 (0.33 pF); the 300 um come from the antenna rule: met3 has 1.69 um2
+of side area per um, so 300 um into a ``buf_4`` input (0.2475 um2 of gate) is a ratio of about 2,050,
+under the 2,609 that the driver's own diffusion allows.
+
+Parasitic estimates
+^^^^^^^^^^^^^^^^^^^
+
+Every stage that estimates parasitics scales the platform's layer resistance and capacitance to the
+extraction rules that sign-off reads at each corner: the maximum interconnect at ss and the minimum
+at ff. Between run 30's final SPEF files the maximum rules gave a median 1.06 to 1.09 times the
+nominal capacitance and 1.20 to 1.24 times the resistance, and the minimum rules 0.88 and 0.83 to
+0.86. The flow takes 1.07 and 1.20 at ss and 0.885 and 0.85 at ff. On the nominal values run 30's
+global-route estimates were up to 0.74 ns optimistic against extraction on the same paths at ss:
+the launch clock 0.39 ns later, the data path 0.57 ns longer and the capture clock 0.22 ns later on
+a 10 ns path through the configuration registers. Setup repair at global route keeps a margin of
+0.15 ns for what remains (RUN31_GAP).
+
 Power grid
 ^^^^^^^^^^
 
@@ -596,57 +649,56 @@ Clock tree
 ^^^^^^^^^^
 
 Both clocks enter on the south edge on met2 (see Pins), and their trees are routed on met3 and met4.
-The tree stage builds them from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a ``clkbuf_16`` at
-each root, clustered sinks and balanced levels. ``clkbuf_16`` and ``clkinv_16`` are approved for the
-trees only, so the stage releases them for the tree builder alone. The builder adds no dummy loads,
-because these would be drive-16 cells that drive nothing, and the root nets keep the default wiring
-rule, since a non-default rule on them stopped the repair that follows.
+Sign-off holds every clock pin to 0.15 ns of slew at tt and every register on a port path within
+0.5 ns of the mean arrival of every register clock pin on its clock, at each corner. The tree stage
+aims at 0.13 ns and 0.3 ns, so that routing has room.
 
-We balance ``clk_rf`` against the mean arrival of the ungated registers, which have only clock
-buffers between them and the pin. ``clk_diag`` drives 102 registers and keeps the tree as built.
+Sizes. At tt a ``clkbuf_8`` reaches 0.13 ns of output slew at about 68 fF (0.101 ns at 50 fF, 0.148
+ns at 80 fF, from the kit's tables at 0.2 ns input slew), a ``clkbuf_4`` at about 40 fF and a
+``clkbuf_16`` at about 140 fF. A register clock pin is 1.7 to 2.4 fF, so a leaf of 15 to 20 registers
+within 50 um (30 to 45 fF of pins, 20 to 30 fF of met1 and met2) is a ``clkbuf_8`` load, and a
+``clkbuf_4`` serves one SRAM clock pin or a handful of registers. The trunk segments carry 0.1 to
+0.4 pF of wire and buffer inputs across the band, which at ss a ``clkbuf_16`` drives at 0.18 to 0.46
+ns of slew; the trunk is therefore ``clkbuf_16`` and the leaves ``clkbuf_8``.
 
+* The tree builder takes ``clkbuf_16`` for the root and trunk (``-tree_buf``) and ``clkbuf_8`` for
+  the leaves (``-sink_clustering_buffer``), clusters the registers itself (20 to 30 sinks within
+  50 um for most nets) and keeps its buffers off the SRAMs (``-obstruction_aware``). ``clkbuf_16``
+  and ``clkinv_16`` are approved for the trees only, so the stage releases them for the tree builder
+  alone. The builder adds no dummy loads, because these would be drive-16 cells that drive nothing.
 * The 14 SRAM clock pins are taken off ``clk_rf`` while the tree is built, because the builder would
-  give them a tree of their own and clock them well ahead of the registers. Afterwards each pin goes
-  on the ungated leaf whose driver is nearest, so each SRAM is clocked with the registers around it.
-  The SRAMs' read data is captured half a period later, after the falling edge, so these pins need
-  no closer balance.
-* The builder hangs the 54 clock gates (``sdlclkp_4``) on a branch of their own. A gate whose
-  registers arrive more than 0.08 ns from the ungated mean at ss moves to the buffer of the ungated
-  tree, within 300 um, whose arrival plus the gate's own branch delay lands its registers nearest the
-  mean. A buffer takes at most three gates, because the estimate leaves out the load that each gate
-  adds.
-* A gate still more than 0.08 ns early gets one delay cell ahead of its clock pin
-  (``clkdlybuf4s50_1``, ``s25_1`` or ``s15_1``), the largest that leaves the branch no more than
-  0.08 ns late.
+  give them a tree of their own and clock them well ahead of the registers. Afterwards each pin
+  gets a ``clkbuf_4`` of its own beside it, driven by the net that drives the nearest ungated leaf,
+  so it arrives about with that leaf's registers through no long leaf wire. Their read data goes
+  into a register at the pin after the falling edge (SRAM read-capture registers, below), so these
+  pins need no closer balance.
+* The 54 clock gates (``sdlclkp_4``) hang on a branch of their own. A gate whose registers arrive
+  more than 0.08 ns from the ungated registers' mean at ss moves to the buffer of the ungated tree,
+  within 300 um, whose arrival plus the gate's own branch delay lands its registers nearest the
+  mean; a buffer takes at most three gates. A gate still more than 0.08 ns early gets a delay cell
+  ahead of its clock pin (``clkdlybuf4s50_1``, ``s25_1`` or ``s15_1``, 0.84, 0.50 and 0.37 ns at ss),
+  the largest that leaves it no more than 0.08 ns late, and a second one if the first is not enough.
+* Port registers. The registers on port paths (the scan chains' heads and tails among them) are
+  balanced in the tree stage against the mean of every register clock pin on their clock, as
+  sign-off measures. Where a gate's port registers are on average more than 0.3 ns early, the gate
+  gets the delay cell that brings their mean nearest the clock's mean. An ungated port register more
+  than 0.3 ns from the mean, or more than 150 um from its leaf buffer, moves to the nearest ungated
+  leaf within 150 um whose registers lie within 0.15 ns of the mean, or, if early and with no such
+  leaf, gets its own delay cell. A gated register never leaves its gate.
+* Clock pins over 0.22 ns of slew at ss (0.15 ns at tt, since slews at ss run about 1.5 times those at
+  tt) are split by net into clusters of at most eight within 50 um, each with a clock buffer at its
+  centre.
+* The root and trunk nets, every clock net that drives only clock cells, get a non-default rule of
+  double spacing on met3 and met4 once the tree stage's repair is done; with a rule on them during
+  ``repair_timing`` after the tree, the repair can stop (ODB-0445) in this OpenROAD build. The global
+  route stage compares each of them with its placement estimate and stops if one comes out more than
+  1.5 times longer in capacitance (run 27: the ``clk_rf`` root went round an SRAM, 0.593 pF against
+  0.241).
 
-Port budgets count from the mean arrival of every register on the port's clock, and sign-off holds
-every register on a port path within 0.5 ns of it. The tree stage does not balance the port
-registers. Each ECO round does, on extracted parasitics: a port register more than 150 um from its
-leaf buffer, or more than 0.45 ns late, moves to a near leaf whose registers arrive between 0.3 ns
-early and 0.4 ns late, and one more than 0.3 ns early gets a ``clkdlybuf4s25_1`` ahead of its clock
-pin. The same rounds buffer clock pins over 0.22 ns of slew at ss, because sign-off holds clock
-pins to 0.15 ns at tt and slews at ss run about 1.5 times those at tt.
+After the tree stage nothing moves a register or adds a clock cell for skew or clock slew unless the
+ECO finds a pin over sign-off's limit on extracted wires.
 
-On run 30 (``make clock-tree-figures`` on the final database, extracted parasitics):
-
-=============================  =========  ==================  ==================
-sinks                          count      ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)
-=============================  =========  ==================  ==================
-``clk_rf`` ungated registers   4,146      4.370 to 5.603,     1.605 to 2.025,
-                                          mean 4.980          mean 1.813
-``clk_rf`` gated registers     5,515      4.720 to 5.853,     1.671 to 2.091,
-                                          mean 5.069          mean 1.816
-SRAM clock pins                14         4.643 to 6.052      1.703 to 2.234
-``clk_diag`` registers         102        1.547 to 2.152      0.577 to 0.785
-=============================  =========  ==================  ==================
-
-After the tree stage the ``clk_rf`` tree had 1,246 cells: 1,173 ``clkbuf_16`` from the tree
-builder, which took no smaller buffer, 54 clock gates and 19 delay cells. The stage moved 28 gates to
-a tap and gave 19 a delay cell. The ECO rounds brought the tree to 1,336 cells with 82 clock buffers
-and 8 delay cells, moved three port registers and delayed seven. A register is 8 to 13 cells from
-the pin.
-Sign-off found the port registers within 0.411 ns of the mean at ss and the clock slew at tt at
-most 135.2 ps.
+RUN31_CLOCK_FIGURES
 
 Timing budgets
 ^^^^^^^^^^^^^^

@@ -41,8 +41,11 @@ if {![dict size $placed_capacitance]} {
     error "no clock net carries the clock_trunk rule"
 }
 
-# The router stops on any overflow, so a routed stage has none.
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
+# The router stops on any overflow, so a routed stage has none. A first try of the tree stage's
+# double-spaced trunks on run 30's placement left one met2 gcell over at the u_det_bw_0 read-data
+# pins after 50 congestion iterations (8.03 m of wire against run 30's 7.17 m), so the router gets
+# up to 100.
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
 # CLOCK ROOTS AND TRUNKS
 # Each trunk net's capacitance on its global route against its placement estimate. In run 27 the
