@@ -19,7 +19,8 @@ foreach macro [sram_instances] {
     foreach iterm [$macro getITerms] {
         if {![regexp {^dout1\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
-            if {[[$load getInst] getPlacementStatus] eq "FIRM" && [[[$load getInst] getMaster] isSequential]} {
+            set master [[$load getInst] getMaster]
+            if {[[$load getInst] getPlacementStatus] eq "FIRM" && [$master isSequential] && ![$master isBlock]} {
                 [$load getInst] setPlacementStatus PLACED
             }
         }
