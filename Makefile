@@ -88,9 +88,9 @@ $(BUILD_DIR)/2_4_taps.odb: $(call stamp,flow/taps.tcl) $(BUILD_DIR)/2_3_pins.odb
 $(BUILD_DIR)/2_5_pdn.odb: $(call stamp,flow/pdn.tcl) $(BUILD_DIR)/2_4_taps.odb $(STAGE_COMMON)
 $(BUILD_DIR)/2_6_scan.odb: $(call stamp,flow/scan.tcl) $(BUILD_DIR)/2_5_pdn.odb $(STAGE_COMMON)
 $(BUILD_DIR)/2_7_drivers.odb: $(call stamp,flow/drivers.tcl) $(BUILD_DIR)/2_6_scan.odb $(STAGE_COMMON)
-$(BUILD_DIR)/3_1_place.odb: $(call stamp,flow/place.tcl) $(BUILD_DIR)/2_7_drivers.odb $(STAGE_COMMON)
+$(BUILD_DIR)/3_1_place.odb: $(call stamp,flow/place.tcl flow/planned_trees.tcl) $(BUILD_DIR)/2_7_drivers.odb $(STAGE_COMMON)
 $(BUILD_DIR)/3_2_stitched.odb: $(call stamp,flow/stitch.tcl) $(BUILD_DIR)/3_1_place.odb $(STAGE_COMMON)
-$(BUILD_DIR)/3_3_placed.odb: $(call stamp,flow/detail_place.tcl) $(BUILD_DIR)/3_2_stitched.odb $(STAGE_COMMON)
+$(BUILD_DIR)/3_3_placed.odb: $(call stamp,flow/detail_place.tcl flow/planned_trees.tcl) $(BUILD_DIR)/3_2_stitched.odb $(STAGE_COMMON)
 
 script_of = $(patsubst $(BUILD_DIR)/stamps/%.md5,%,$(1))
 

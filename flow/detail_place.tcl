@@ -3,6 +3,15 @@ load_stage 3_2_stitched
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# PLANNED TREES
+# The timing-driven pass moves loads after their trees were planned, so each tree is planned again
+# on the final places before the repairs, which leave its nets alone.
+source $root/flow/planned_trees.tcl
+dict for {tree_root buffers} [planned_trees] {
+    set loads [remove_tree $tree_root $buffers]
+    plan_tree [[block] findNet $tree_root]
+}
+
 # ELECTRICAL REPAIR
 # Slew, capacitance and fanout before legalising. The nets from the SRAM pin drivers are
 # dont-touch, and the drivers stay where they are fixed. No wire runs longer than 300 um between

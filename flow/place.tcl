@@ -122,87 +122,6 @@ fix_stage {u_through_bus.out_*} dac_out east
 # 0.4: at 0.5 global route overflowed met3 in 89 tiles west of the band's middle.
 global_placement -density 0.4 -overflow 0.3 -pad_left 0 -pad_right 0
 
-# HIGH-FANOUT NETS
-# The scan enable (about 9,800 loads), the reset trees (rst_n about 3,400, diag_rst_n about 100)
-# and test_mode, which also reaches the clock gates' test enables, get a planned buffer tree here,
-# from the first placement: the loads are split by place (alternately at the median x and y) into
-# groups of at most 24, each driven by a buf_4 at its centre; the leaf buffers are grouped again in
-# twelves under a buf_8, and so on until at most twelve buffers hang on the original driver. The
-# specification's Electrical section derives the group sizes from the 0.75 ns slew aimed at on these
-# nets at ss. Every net inside a tree is dont-touch, so the later repairs keep the tree as planned;
-# the net from the original driver stays open to them.
-proc split_groups {members size} {
-    if {[llength $members] <= $size} { return [list $members] }
-    set xs [lmap member $members { lindex $member 1 }]
-    set ys [lmap member $members { lindex $member 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $index $members]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-        [split_groups [lrange $sorted $half end] $size]]
-}
-
-# One level: each group of ITERMS (with their places) gets a buffer of CELL at its centre, on a new
-# dont-touch net; returns the buffers' inputs with their places.
-proc buffer_level {net members size cell level} {
-    set inputs {}
-    set index 0
-    foreach group [split_groups $members $size] {
-        set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
-        set name "[$net getName]_tree${level}_$index"
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] ${name}_buffer]
-        set output [odb::dbNet_create [block] $name]
-        foreach member $group {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        $output setDoNotTouch 1
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        lappend inputs [list [$buffer findITerm A] [expr {int($x)}] [expr {int($y)}]]
-        incr index
-    }
-    return $inputs
-}
-
-proc plan_tree {net} {
-    set members {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set loads [llength $members]
-    set members [buffer_level $net $members 24 sky130_fd_sc_hd__buf_4 1]
-    set levels [list [llength $members]]
-    for {set level 2} {[llength $members] > 12} {incr level} {
-        set members [buffer_level $net $members 12 sky130_fd_sc_hd__buf_8 $level]
-        lappend levels [llength $members]
-    }
-    puts "[$net getName]: $loads loads under a planned tree of [join $levels { + }] buffers"
-}
-
-proc is_clock_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1}} { return 1 }
-    }
-    return 0
-}
-
-foreach net [[block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set name [$net getName]
-    set planned [expr {[llength [$net getITerms]] > 500 || $name eq "diag_rst_n" \
-        || [string match "scan_en_buffered*" $name] || [string match "test_mode_buffered*" $name]}]
-    if {!$planned || [is_clock_net $net]} continue
-    plan_tree $net
-}
-
 # SRAM INPUT REGISTERS
 # A register that feeds an SRAM pin has two wires: logic to the register, and register to the pin's
 # driver by the macro. Left free, the placer put the learning engine's read address registers by
@@ -252,6 +171,34 @@ foreach macro [sram_instances] {
     }
 }
 puts "SRAM input registers held at their fan-in: [llength $held_registers]"
+
+# HIGH-FANOUT NETS
+# The scan enable (about 9,800 loads), the reset trees (rst_n about 3,400, diag_rst_n about 100)
+# and test_mode get a planned buffer tree here, from the first placement with the SRAM input
+# registers already at their fan-in (planned before that move, run 31's groups mixed registers 2 mm
+# apart): the loads are split by place (alternately at the median x and y) into
+# groups of at most 24, each driven by a buf_4 at its centre; the leaf buffers are grouped again in
+# twelves under a buf_8, and so on until at most twelve buffers hang on the original driver. The
+# specification's Electrical section derives the group sizes from the 0.75 ns slew aimed at on these
+# nets at ss. Every net inside a tree is dont-touch, so the later repairs keep the tree as planned;
+# the net from the original driver stays open to them. The detailed placement stage plans each tree
+# again on the final places (flow/planned_trees.tcl).
+source $root/flow/planned_trees.tcl
+proc is_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1}} { return 1 }
+    }
+    return 0
+}
+
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    set planned [expr {[llength [$net getITerms]] > 500 || $name eq "diag_rst_n" \
+        || [string match "scan_en_buffered*" $name] || [string match "test_mode_buffered*" $name]}]
+    if {!$planned || [is_clock_net $net]} continue
+    plan_tree $net
+}
 
 # TIMING-DRIVEN PLACEMENT
 # Nesterov resumes from the placement above. Each reweighting point repairs the whole design; at the
