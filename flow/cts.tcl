@@ -147,6 +147,10 @@ foreach gate [[block] getInsts] {
         lassign $tap net arrival x y
         if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
         if {[dict exists $tap_load $net] && [dict get $tap_load $net] >= $gates_per_tap} continue
+        # A tap that would make the gate late is no choice: an early gate can still get a delay
+        # cell, a late one cannot be helped (run 31: u_learning.u_datapath_gate moved from 1.47 ns
+        # early to 1.37 ns late, and its 607 registers came 1.3 ns after the mean).
+        if {$arrival + $branch - $target > $tolerance} continue
         set miss [expr {abs($arrival + $branch - $target)}]
         if {![llength $best] || $miss < [lindex $best 0]} {
             set best [list $miss $net $arrival]
