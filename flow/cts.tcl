@@ -337,35 +337,52 @@ timing_summary repaired $report_file
 clock_tree_summary repaired $report_file
 
 # CLOCK ROUTING
-# The root and trunk nets (the clock ports' nets and every net that a clock cell drives and that
-# reaches only clock cells) get double spacing on met3 and met4, where clock nets are routed. The
-# builder's own rule stays off and the rule goes on after the repair above, since repair_timing
-# after a tree built with one can stop with ODB-0445 in this OpenROAD build.
+# The root and trunk nets get double spacing on met3 and met4, where clock nets are routed: the
+# clock ports' nets and every net within four clock cells of its port that drives only clock
+# cells. With the rule on all 385 nets that drive only clock cells (run 31), global routing had not
+# removed its overflow after 100 congestion iterations, began to take the rule off net by net, and
+# was stopped; without any rule it routed after 77. The builder's own rule stays off and the rule
+# goes on after the repair above, since repair_timing after a tree built with one can stop with
+# ODB-0445 in this OpenROAD build.
+set trunk_depth 4
 proc is_clock_cell {inst} {
     return [regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|sdlclkp)_\d+$} [[$inst getMaster] getName]]
 }
 create_ndr -name clock_trunk -spacing {met3:met4 *2}
 set trunk_rule [[block] findNonDefaultRule clock_trunk]
 set trunks {}
-foreach net [[block] getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getName] ni {clk_rf clk_diag} && ($driver eq "NULL" || ![is_clock_cell [$driver getInst]])} continue
-    set loads 0
-    set trunk 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        incr loads
-        if {![is_clock_cell [$iterm getInst]]} {
-            set trunk 0
-            break
+foreach port {clk_rf clk_diag} {
+    set queue [list [list [[[block] findBTerm $port] getNet] 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth
+        if {[dict exists $seen [$net getName]] || $depth > $trunk_depth} continue
+        dict set seen [$net getName] 1
+        set trunk 1
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_clock_cell $inst]} {
+                set trunk 0
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend next [list [$other getNet] [expr {$depth + 1}]]
+                }
+            }
         }
+        if {$trunk} {
+            $net setNonDefaultRule $trunk_rule
+            lappend trunks [$net getName]
+        }
+        set queue [concat $queue $next]
     }
-    if {!$trunk || !$loads} continue
-    $net setNonDefaultRule $trunk_rule
-    lappend trunks [$net getName]
 }
 set handle [open $report_file a]
-puts $handle "clock_trunk_nets [llength $trunks] with double spacing on met3 and met4"
+puts $handle "clock_trunk_nets [llength $trunks] with double spacing on met3 and met4 (within $trunk_depth clock cells of the port)"
 close $handle
 
 global_connect
