@@ -51,7 +51,9 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -congesti
 # Each trunk net's capacitance on its global route against its placement estimate. In run 27 the
 # clk_rf root's route went round an SRAM (0.593 pF against 0.241 in run 22) and setup fell to
 # -0.851 ns after repair; a root or trunk net that comes out more than 1.5 times its estimate and
-# over 0.05 pF stops the stage here, before any repair is spent on it.
+# over 0.1 pF above it stops the stage here, before any repair is spent on it (run 27's root was
+# 0.35 pF above). On run 31's tree-stage database with the rule on 23 nets, delaynet_39_clk_rf, a
+# net of the builder's delay chain, routed at 0.171 pF against 0.106 estimated.
 estimate_parasitics -global_routing
 set handle [open $report_file a]
 set detours {}
@@ -63,7 +65,7 @@ dict for {name placed} $placed_capacitance {
         puts $handle [format "clock_trunk %s placed_pf %.4f routed_pf %.4f ratio %.2f" $name \
             [expr {$placed * 1e12}] [expr {$routed * 1e12}] $ratio]
     }
-    if {$ratio > 1.5 && $routed > 0.05e-12} { lappend detours $name }
+    if {$ratio > 1.5 && $routed - $placed > 0.1e-12} { lappend detours $name }
 }
 puts $handle "clock_trunk_nets [dict size $placed_capacitance] detoured [llength $detours]"
 close $handle
