@@ -349,6 +349,12 @@ kit's LEF has none and antenna repair would otherwise leave the nets into the SR
 Clock tree
 ----------
 
+This section describes the trees of release 1.0's hand-off (run 30). The tree stage on main now
+builds the trunk of ``clkbuf_16`` and the leaves of ``clkbuf_8``, gives each SRAM clock pin a
+``clkbuf_4`` of its own, balances the port registers itself and puts double spacing on the root and
+trunk nets (specification, Clock tree); the figures of that tree as routed come with the next clean
+run.
+
 Both clocks enter on the south edge on met2, at the east end of the south-west pin group (see
 Pins). Each pin net runs north to its tree's roots. In run 30 ``clk_rf`` had two roots, both
 ``clkbuf_16``, one for the register tree at (1110.0, 821.4) um and one for the clock gates' branch at
@@ -497,7 +503,7 @@ their hold buffers at the functional clocks; sign-off's shift mode then finds th
   (specification, Parasitic estimates).
 * Global routing uses met1 to met4 with adjustments of 0.45, 0.35, 0.1 and 0.1, up to 50 congestion
   iterations, and stops on any overflow, or on a clock root or trunk net whose routed capacitance is
-  over 1.5 times its placement estimate. The electrical and timing repairs on routed parasitics come
+  over 1.5 times and over 0.1 pF above its placement estimate. The electrical and timing repairs on routed parasitics come
   first, setup with a 0.15 ns margin, then the antenna diodes (five rounds at a 30% ratio margin).
 * Detailed routing runs up to 20 passes and up to three antenna rounds. Fill cells only (no decap)
   are placed after it.

@@ -585,13 +585,13 @@ logic, and that cycle missed by 1.2 ns after placement.
 High-fanout nets and repair distance
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The scan enable (9,803 loads), ``rst_n`` (about 3,400), ``diag_rst_n`` (about 100) and ``test_mode``,
-which reaches the clock gates' test enables, get a planned buffer tree in the placement stage, after
-the first global placement. The loads are split by place, alternately at the median x and y, into
-groups of at most 24, each driven by a ``buf_4`` at its centre; the ``buf_4`` inputs are grouped again
-in twelves under a ``buf_8``, and so on until at most twelve buffers hang on the original driver. The
-nets inside a tree are dont-touch, so later repairs keep it; the net from the original driver stays
-open to them.
+The scan enable (9,803 loads), ``rst_n`` (about 3,400), ``diag_rst_n`` (about 100) and ``test_mode``
+get a planned buffer tree in the placement stage, after the first global placement, with the SRAM
+input registers already at their fan-in, and again on the final places in detailed placement. The
+loads are split by place, alternately at the median x and y, into groups of at most 24, each driven
+by a ``buf_4`` at its centre; the ``buf_4`` inputs are grouped again in twelves under a ``buf_8``,
+and so on until at most twelve buffers hang on the original driver. The nets inside a tree are
+dont-touch, so later repairs keep it; the net from the original driver stays open to them.
 
 The tree aims at 0.75 ns of slew at ss, half the design's 1.5 ns limit. A ``buf_4`` at ss reaches
 0.75 ns at about 170 fF; 24 scan-enable pins are 96 fF (4.0 fF each), which leaves about 75 fF, or
@@ -615,7 +615,8 @@ nominal capacitance and 1.20 to 1.24 times the resistance, and the minimum rules
 global-route estimates were up to 0.74 ns optimistic against extraction on the same paths at ss:
 the launch clock 0.39 ns later, the data path 0.57 ns longer and the capture clock 0.22 ns later on
 a 10 ns path through the configuration registers. Setup repair at global route keeps a margin of
-0.15 ns for what remains (RUN31_GAP).
+0.15 ns for what remains; the gap on the scaled values has not yet been measured on a routed build
+of this flow.
 
 Power grid
 ^^^^^^^^^^
@@ -688,17 +689,27 @@ ns of slew; the trunk is therefore ``clkbuf_16`` and the leaves ``clkbuf_8``.
 * Clock pins over 0.22 ns of slew at ss (0.15 ns at tt, since slews at ss run about 1.5 times those at
   tt) are split by net into clusters of at most eight within 50 um, each with a clock buffer at its
   centre.
-* The root and trunk nets, every clock net that drives only clock cells, get a non-default rule of
-  double spacing on met3 and met4 once the tree stage's repair is done; with a rule on them during
-  ``repair_timing`` after the tree, the repair can stop (ODB-0445) in this OpenROAD build. The global
-  route stage compares each of them with its placement estimate and stops if one comes out more than
-  1.5 times longer in capacitance (run 27: the ``clk_rf`` root went round an SRAM, 0.593 pF against
-  0.241).
+* The root and trunk nets, the clock ports' nets and every net within four clock cells of its port
+  that drives only clock cells (23 nets on run 31's tree), get a non-default rule of double spacing
+  on met3 and met4 once the tree stage's repair is done; with a rule on them during
+  ``repair_timing`` after the tree, the repair can stop (ODB-0445) in this OpenROAD build. The rule
+  on all 385 nets that drive only clock cells kept global routing from removing its overflow
+  (run 31). The global route stage compares each of them with its placement estimate and stops if
+  one comes out more than 1.5 times and more than 0.1 pF larger in capacitance (run 27: the
+  ``clk_rf`` root went round an SRAM, 0.593 pF against 0.241).
 
 After the tree stage nothing moves a register or adds a clock cell for skew or clock slew unless the
 ECO finds a pin over sign-off's limit on extracted wires.
 
-RUN31_CLOCK_FIGURES
+Run 31's tree stage (``reports/cts.txt``, placement parasitics with the RC of each corner, before
+the stage's later fixes to the gate taps and the trunk rule) put 9,675 register clock pins of
+``clk_rf`` between 5.709 and 7.884 ns at ss (mean 6.179) and 2.073 and 2.865 ns at ff, the port
+registers within 0.300 ns of the mean at ss and 0.097 ns at ff, the ``clk_diag`` port registers
+within 0.243 ns at ss, and every clock pin under 0.221 ns of slew at ss; it added 82 clock-sink
+buffers. The 7.9 ns came from the learning engine's gate, which a tap had made 1.3 ns late; a tap
+that would make its gate late is now refused. Release 1.0's tree (run 30, extracted) put the
+registers between 4.370 and 5.853 ns at ss. The clean run of this flow, which will give the figures
+as routed, has not been made yet.
 
 Timing budgets
 ^^^^^^^^^^^^^^

@@ -108,6 +108,11 @@ of each run that decided something is in the file named in the last column.
 30  c8e123c      clean clone, 12   full sign-off  +0.102     0.000     +0.050   0         0      819,861    ``clean_closure.rst``,
                  threads           (SIGNOFF                            (ff)                                 ``run30/``
                                    PASS)
+31  4513af3 to   clean clone, 12   global route   +0.004     0.000     +0.050   not 0     n/a    n/a        ``stage_work.rst``
+    6a01f31      threads, new      (overflow      after                (ff)     after 67
+                 stages (tree,     after 67       tree
+                 placement,        iterations;    repair
+                 ECO)              stopped)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

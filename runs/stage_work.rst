@@ -1,0 +1,154 @@
+Stages doing their own work
+===========================
+
+Release 1.0 (run 30) closed with three ECO rounds that did every build's work: port registers moved
+to near leaves and given delay cells, clock-sink buffers, electrical buffers on 15 SRAM ``dout1`` nets
+and long nets, and antenna rounds in the final stage. This record follows the work that puts each of
+those steps in the stage whose result it corrects. Experiments ran on copies of run 30's databases
+(3 threads each, beside other runs, so their times are not stage times); run 31 is the first full
+run of the new flow (12 threads, beside the experiments).
+
+Clock tree
+----------
+
+The tree builder took ``clkbuf_16`` everywhere in run 30 (1,180 of them), because its default picks
+the sink buffer by derating the buffers' maximum capacitance to 1%. Three trees were built on run
+30's placed database with the tree stage's own steps (gate taps, early-branch delay cells); the
+figures are the stage's own report (``reports/cts.txt``), before repair, on placement parasitics with
+the nominal layer RC:
+
+==============================================  ==========  ==========  ===========  ==========
+builder options (all with ``-tree_buf``         leaf        sinks       register     port
+``clkbuf_16`` and ``-obstruction_aware``)       buffers on  buffered    arrival at   registers
+                                                the         for slew    ss (ns)      from mean
+                                                register
+                                                net
+==============================================  ==========  ==========  ===========  ==========
+``-sink_clustering_buffer clkbuf_8``, the       645         63          mean 5.40    not
+builder's own clusters (20 to 30 sinks                                               reported
+within 50 um)
+``-sink_buffer_max_cap_derate 1.0``             645         the same    the same     dropped
+                                                            tree as     tree as
+                                                            above       above
+``clkbuf_8``, at most 16 sinks within 60 um     425         120         4.61 to      0.405 ns
+                                                                        5.96, mean
+                                                                        5.36
+``clkbuf_4``, at most 12 sinks within 50 um     not         n/a         n/a          n/a
+                                                finished
+==============================================  ==========  ==========  ===========  ==========
+
+The ``clkbuf_4`` try was stopped for the first full run.
+
+Two more trees on run 31's placed database, with the first line's options and the tree builder's
+repeaters on long wires, were later as a whole (tree stage's report after the gate steps, RC
+scaled per corner):
+
+==============================================  ==================  =================
+added builder options                           register arrival    worst clock pin
+                                                at ss (ns)          slew at ss (ns)
+==============================================  ==================  =================
+none (run 31's tree stage after all its         5.71 to 7.88,       0.221
+steps; the learning gate 1.3 ns late)           mean 6.18
+``-distance_between_buffers 100``               7.45 to 8.68,       0.413
+                                                mean 8.00
+``-distance_between_buffers 200``,              7.08 to 8.17,       0.396
+``-branching_point_buffers_distance 100``       mean 7.53
+==============================================  ==================  =================
+
+The first line's tree needed the fewest clock-sink buffers and went into the flow. Its clusters are
+smaller than run 30's (645 leaves on the ungated register net against 429), so the leaves are
+``clkbuf_8``.
+
+In the first trees the port-register step gave each of the 256 through-bus output registers its own
+delay cell, because their gate's branch sat 0.5 to 0.7 ns before the mean of every register (the
+gate steps balance against the ungated registers' mean, which lies below it). The step now delays a
+gate whose port registers are on average early, with one cell for all of them, and never moves a
+gated register off its gate. Resumed from the checkpoint after the gate steps (run 30's placement,
+RC scaled per corner), the tree then had its port registers within 0.333 ns of the mean at ss, 70
+clock-sink buffers and a worst clock pin slew of 0.222 ns at ss; the repair left setup at
++0.002 ns and hold at ff at +0.050 ns.
+
+Parasitic estimates and the global-route gap
+--------------------------------------------
+
+On run 30's databases the worst endpoints at the fill stage (extracted) against the same endpoints
+at global route (estimated, after repair) moved by a median of +0.04 ns but down to -0.95 ns; the
+worst were the configuration registers and the clock gates' enables. One such path
+(``u_link.config_address[15]`` to ``u_config.g_cavity[1].min_power_value[14]``) lost 0.74 ns: the
+launch clock came 0.39 ns later, the data path 0.57 ns longer and the capture clock 0.22 ns later.
+Run 30's ss SPEF (the kit's maximum rules) against its tt SPEF (nominal) gave a median 1.06 to 1.09
+times the capacitance and 1.20 to 1.24 times the resistance on nets over 10 fF; ff (minimum) gave
+0.88 and 0.83 to 0.86. Every stage now scales the platform's layer RC by 1.07 and 1.20 at ss and
+0.885 and 0.85 at ff, and setup repair at global route keeps a 0.15 ns margin for the rest.
+
+Global route with double-spaced trunks
+--------------------------------------
+
+Global routing of the tree above (385 root and trunk nets with double spacing on met3 and met4) on
+run 30's placement stopped after 50 congestion iterations with one met2 gcell over at the
+``u_det_bw_0`` read-data pins (8.03 m of wire against run 30's 7.17 m, met2 at 39.4% against 30.3%).
+The stage was given 100 iterations.
+
+Run 31's global route (its own placement, 385 double-spaced nets) still had overflow after 67
+iterations at about a minute each; the router then took the rule off one net
+(``clknet_0_u_config.g_cavity[4].u_gate.gated_clk``, GRT-0273) and began its iterations again, and
+the run was stopped there, 75 minutes into the stage. The same database with the rule taken off
+every net routed without overflow after 77 iterations (7.79 m of wire; met1 53.3%, met2 34.0%, met3
+43.4%, met4 13.1%), where run 30 had needed 31. After five iterations without the rule, the
+overflow lay in a column from x = 1,000 to 1,400 um over most of the band's height, mostly on the
+horizontal layers, on the nets to the drive SRAMs' write data, the configuration registers and the
+averager's estimates.
+
+The rule now goes only on the root and trunk nets within four clock cells of the clock port (23
+nets on run 31's tree). With the rule on those 23 nets, run 31's tree-stage database routed without
+overflow after 65 congestion iterations (7.80 m of wire; met1 53.5%, met2 34.3%, met3 43.2%, met4
+13.0%). The roots routed below their estimates (``clk_rf`` 0.218 pF against 0.264, ``clk_diag``
+0.270 against 0.325), but the stage stopped on ``delaynet_39_clk_rf`` (0.171 pF against 0.106, 1.62
+times), a net of the tree builder's delay chain, whose route was not examined. The stage now stops
+only where a route is also 0.1 pF above its estimate (run 27's root was 0.35 pF above).
+
+The harder global route is not the rule's alone. With the rule off and three congestion
+iterations, run 30's tree-stage database had 792 gcell overflows (7.05 m of wire) and run 31's 1,920
+(7.18 m); the extra overflow sits at x = 1,200 to 1,400 um, y = 900 to 1,300 um, south of
+``u_drive_1``, on the drive SRAMs' write data (``drive_wr_data_0``, ``_1``), the configuration
+registers (``min_power``, ``drive_gain``, ``bw_limit``) and the configuration gates' clock nets. Run
+31's placement differs from run 30's in the per-corner RC of its repairs, the planned trees, the
+read-capture registers at the ``dout1`` pins and, after the tree, the smaller leaves. Three more
+databases separate them (rule off, three congestion iterations, 4 threads each):
+
+=============================================  ==========  ==========  ===========  ===========
+tree-stage database                            overflow    wire (m)    register     port
+                                                                       arrival at   registers
+                                                                       ss (ns)      from mean
+                                                                                    at ss
+=============================================  ==========  ==========  ===========  ===========
+run 30                                         792         7.05        n/a          n/a
+run 31                                         1,920       7.18        5.71 to      0.300
+                                                                       7.88
+run 31's placement, ``clkbuf_16`` leaves       1,828       7.16        5.18 to      0.666
+(the builder's default)                                                6.34
+the flow at 978ff32 from run 31's scan         1,114       7.08        5.56 to      0.408
+database (planned trees fixed, RC per corner)                          6.55
+the same with the platform's nominal RC        1,104       7.07        5.39 to      0.465
+                                                                       6.18
+=============================================  ==========  ==========  ===========  ===========
+
+The leaf size and the per-corner RC account for little of it; most of run 31's excess went with its
+misplanned trees. The flow at 978ff32 still has 40% more overflow than run 30 at the same point, in
+the same column. In that flow's tree 67 ungated port registers stayed 0.27 to 0.42 ns late at ss,
+most of them link registers at the west edge, where no leaf within 150 um arrives within 0.15 ns of
+the mean.
+
+Placement
+---------
+
+* SRAM read-capture registers: fixed within 20 um of their ``dout1`` pins from the drivers stage on.
+  In run 31's placed database the largest ``dout1`` load was 4.2 fF on placement parasitics (the
+  limit is 27.56 fF).
+* Planned trees: run 31's placement planned the scan-enable, reset and ``test_mode`` trees before the
+  SRAM input registers moved to their fan-in, so some groups mixed registers 2 mm apart, and 1,324 of
+  14,162 tree loads were over the 0.75 ns aim at ss and 114 over 1.5 ns on placement parasitics. A
+  first fix, moving loads over 100 um from their leaf to the nearest leaf, made it worse (leaves of
+  up to 69 loads; 2,698 over 0.75 ns, 312 over 1.5 ns). Planning after the move and again on the
+  final places in detailed placement left 123 of 14,180 loads over 0.75 ns and none over 1.5 ns on
+  run 31's stitched database.
