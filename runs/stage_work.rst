@@ -55,6 +55,16 @@ steps; the learning gate 1.3 ns late)           mean 6.18
 ``-branching_point_buffers_distance 100``       mean 7.53
 ==============================================  ==================  =================
 
+Where the time goes: on the flow at 978ff32 (tree stage, ss, RC of the slow corner) the clock of
+``u_link.config_address[2]`` passes the port (0.48 ns), eight of the builder's delay buffers
+(``delaybuf_33`` to ``_40``, 2.25 ns), which it inserts to balance the register tree against the
+clock gates' branches, and eight buffers of the register tree (3.37 ns). A fourth tree on run 31's
+placement took all 45 of the builder's delay buffers out right after the builder and left the
+balance to the gate steps: the registers' mean arrival at ss fell to 4.42 ns (3.86 to 6.18), but
+the gates that were then late found no earlier tap within 300 um (only 9 of 54 moved), and the
+through-bus output stage came 0.87 ns after the mean. Giving such gates an earlier feed is the next
+step on the tree.
+
 The first line's tree needed the fewest clock-sink buffers and went into the flow. Its clusters are
 smaller than run 30's (645 leaves on the ungated register net against 429), so the leaves are
 ``clkbuf_8``.
