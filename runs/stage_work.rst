@@ -141,11 +141,16 @@ the flow at 978ff32 from run 31's scan         1,114       7.08        5.56 to  
 database (planned trees fixed, RC per corner)                          6.55
 the same with the platform's nominal RC        1,104       7.07        5.39 to      0.465
                                                                        6.18
+the flow at 978ff32 without the read-capture   988         7.06        5.54 to      0.257
+registers fixed at the SRAMs                                           6.66
 =============================================  ==========  ==========  ===========  ===========
 
 The leaf size and the per-corner RC account for little of it; most of run 31's excess went with its
 misplanned trees. The flow at 978ff32 still has 40% more overflow than run 30 at the same point, in
-the same column. In that flow's tree 67 ungated port registers stayed 0.27 to 0.42 ns late at ss,
+the same column; the read-capture registers at the SRAM pins account for about a tenth of it. With
+the rule on its 26 trunk nets, that flow's tree-stage database then routed without overflow after
+33 congestion iterations (7.39 m of wire; met1 51.5%, met2 32.2%, met3 41.2%, met4 10.3%), as run 30
+did after 31, and no trunk net was detoured (the roots at 0.80 and 0.83 of their estimates). In that flow's tree 67 ungated port registers stayed 0.27 to 0.42 ns late at ss,
 most of them link registers at the west edge, where no leaf within 150 um arrives within 0.15 ns of
 the mean.
 
@@ -162,3 +167,17 @@ Placement
   up to 69 loads; 2,698 over 0.75 ns, 312 over 1.5 ns). Planning after the move and again on the
   final places in detailed placement left 123 of 14,180 loads over 0.75 ns and none over 1.5 ns on
   run 31's stitched database.
+
+ECO stage
+---------
+
+The one-round ECO script ran on run 30's filled database with its extracted parasitics (3 threads
+beside other runs, 3 hours 20 minutes), as a test of the script on a database built by the old flow:
+on its extracted wires it moved one port register and delayed one, added one clock-sink buffer
+and 17 electrical buffers (14 on ``dout1`` nets over the 27.56 fF limit), and repaired timing; its
+report counted 1,275 cells changed (1,205 added, 69 resized, 1 moved, none removed) and 1,257 antenna
+diodes. It rerouted 1,089 nets and routed 2,809 nets without wires (the old flow's routing stage had
+left 221 markers), reached 0 router markers, and after three antenna rounds one net
+(``net19324`` into ``wire23831/A``) was still over the rule on met1 (side-area ratio 406.39 against
+400), so the stage stopped, as it is written to.
+
