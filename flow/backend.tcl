@@ -49,9 +49,15 @@ proc timing_summary {label report} {
     close $handle
 }
 
-# Every repair after placement keeps a buffer within this distance of its loads (see the
-# specification's Electrical section for its derivation from the slew limit at ss).
+# Every repair after placement keeps a buffer within this distance of its loads. Up to the tree
+# stage it is the 300 um that the antenna rule sets (specification, High-fanout nets and repair
+# distance). On routed estimates (global route and ECO) it is the distance that the slew limit at ss
+# allows a buf_4 with half the limit (0.75 ns, about 170 fF, less 20 fF of loads, over about 0.19
+# fF/um of met2 and met3 at ss): 800 um. At 300 um, repair_design on global-route estimates had
+# not ended after 27 minutes on one thread (flow at 978ff32 on run 31's scan database), where run
+# 30's took seconds.
 set max_wire_length 300
+set routed_max_wire_length 800
 
 proc repair_both_corners {} {
     repair_design -max_wire_length $::max_wire_length

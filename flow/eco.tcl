@@ -79,7 +79,7 @@ set moved_clock_nets {}
 sta::worst_slack_cmd max
 balance_port_registers $report_file
 buffer_slow_clock_sinks $report_file
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $routed_max_wire_length
 
 # Setup is repaired with a margin of the largest gap seen between the repair's estimate and the
 # extracted result, plus the 0.05 ns aimed at for sign-off: run 19's third round estimated +0.076 ns

@@ -75,7 +75,7 @@ if {[llength $detours]} {
 
 # REPAIR ON ROUTED PARASITICS
 timing_summary routed $report_file
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $routed_max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
