@@ -74,3 +74,26 @@ proc route_violations {report} {
     close $handle
     return $count
 }
+
+# Antenna repair puts diodes on any net, the dont-touch ones included (the planned trees' nets, the
+# nets into the SRAM pins and from the read data pins), which odb refuses (ODB-0373 on
+# scan_en_buffered942_tree3_2 at global route, flow at 978ff32). Their dont-touch is lifted for the
+# repair alone; a diode changes no net's structure.
+proc repair_antennas_held {args} {
+    set held {}
+    foreach net [[block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    set status [catch {repair_antennas {*}$args} result]
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    if {$status} {
+        error $result
+    }
+    return $result
+}
+

@@ -343,7 +343,7 @@ if {$rerouted || $unrouted || $left_by_routing || [check_antennas]} {
     detailed_route {*}$route_args
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         global_route -start_incremental
-        repair_antennas $diode_cell -iterations 3 -ratio_margin 10
+        repair_antennas_held $diode_cell -iterations 3 -ratio_margin 10
         global_route -end_incremental
         detailed_route {*}$route_args
     }

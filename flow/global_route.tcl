@@ -96,7 +96,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # area needs twenty or more diodes at the receiving gate, and their load costs setup at ss. After
 # this repair the session takes one more parasitics estimate and stops on the next (EST-0104), so
 # the diodes' load is left to the repair on extracted parasitics in the ECO stage.
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+repair_antennas_held $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
