@@ -498,8 +498,8 @@ paths from hold repair. The flow therefore frees it after the constraint checks,
 their hold buffers at the functional clocks; sign-off's shift mode then finds them repaired.
 
 * Every repair covers ss_100C_1v60 and ff_n40C_1v95 in one session, with the SRAM's typical view at
-  both, a hold margin of 0.05 ns, buffers kept within 300 um of their loads and the don't-use list
-  in force. Parasitic estimates scale the platform's layer RC to the extraction rules of each corner
+  both, a hold margin of 0.05 ns, buffers kept within 300 um of their loads (800 um on routed
+  estimates) and the don't-use list in force. Parasitic estimates scale the platform's layer RC to the extraction rules of each corner
   (specification, Parasitic estimates).
 * Global routing uses met1 to met4 with adjustments of 0.45, 0.35, 0.1 and 0.1, up to 50 congestion
   iterations, and stops on any overflow, or on a clock root or trunk net whose routed capacitance is

@@ -598,11 +598,15 @@ The tree aims at 0.75 ns of slew at ss, half the design's 1.5 ns limit. A ``buf_
 400 um of met1, for a group that spans 50 to 100 um. A ``buf_8`` reaches 0.75 ns at about 300 fF;
 twelve ``buf_4`` inputs are 29 fF, which leaves about 1,500 um of wire for a branch.
 
-Every repair after placement, after the tree, at global route and in the ECO keeps a buffer within
-300 um of its loads (``repair_design -max_wire_length 300``). The slew limit at ss alone would allow a
-``buf_4`` about 1.8 mm of met1 (0.33 pF); the 300 um come from the antenna rule: met3 has 1.69 um2
-of side area per um, so 300 um into a ``buf_4`` input (0.2475 um2 of gate) is a ratio of about 2,050,
-under the 2,609 that the driver's own diffusion allows.
+Every repair after placement and after the tree keeps a buffer within 300 um of its loads
+(``repair_design -max_wire_length 300``). The slew limit at ss alone would allow a ``buf_4`` about
+1.8 mm of met1 (0.33 pF); the 300 um come from the antenna rule: met3 has 1.69 um2 of side area per
+um, so 300 um into a ``buf_4`` input (0.2475 um2 of gate) is a ratio of about 2,050, under the 2,609
+that the driver's own diffusion allows. The repairs on routed estimates, at global route and in the
+ECO, keep buffers within 800 um, the distance at which a ``buf_4`` reaches half the slew limit at ss
+(0.75 ns at about 170 fF, less 20 fF of loads, over about 0.19 fF/um of met2 and met3), since at
+300 um ``repair_design`` on global-route estimates had not ended after 27 minutes; the antenna
+repair at global route covers those wires.
 
 Parasitic estimates
 ^^^^^^^^^^^^^^^^^^^

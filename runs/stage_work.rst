@@ -181,3 +181,20 @@ left 221 markers), reached 0 router markers, and after three antenna rounds one 
 (``net19324`` into ``wire23831/A``) was still over the rule on met1 (side-area ratio 406.39 against
 400), so the stage stopped, as it is written to.
 
+Global-route stage of the flow at 978ff32
+-----------------------------------------
+
+The whole global-route stage on the tree-stage database above (6 threads beside other runs) routed
+in 11 minutes (33 congestion iterations). Setup at ss read -4.350 ns (TNS -698.7) on the routed
+estimates before repair, and hold -1.142 ns at ss and -0.537 ns at ff, against run 30's -2.560 ns
+and -0.219 ns (ff); the cause was not analysed. ``repair_design`` with buffers kept within 300 um had
+not ended after 27 minutes on one thread; at 800 um it took about 15 minutes and inserted 322
+buffers in 193 nets (90 slew and 20 capacitance violations). ``repair_timing`` then left setup and
+hold violations (RSZ-0062, RSZ-0064; 941 setup and 800 hold endpoints at its start), and the antenna
+repair stopped the stage: it tried to put a diode on ``scan_en_buffered942_tree3_2``, a dont-touch net
+of the planned scan-enable tree (ODB-0373). Antenna repair now lifts the dont-touch of every net for
+its own run and restores it. On the same database after a three-iteration global route, that repair
+inserted 4,557 diodes without the error; the test was stopped in the incremental route that
+followed, which, with the overflow that three iterations leave, began taking the trunk rule off
+net by net (GRT-0273), so the whole stage has not yet run through.
+
