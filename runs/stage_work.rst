@@ -198,3 +198,14 @@ inserted 4,557 diodes without the error; the test was stopped in the incremental
 followed, which, with the overflow that three iterations leave, began taking the trunk rule off
 net by net (GRT-0273), so the whole stage has not yet run through.
 
+Next
+----
+
+* Find why setup and hold fall so far between the tree stage's estimates and the global route's on
+  this flow (-4.350 and -1.142 ns at ss before repair), before a clean run.
+* The tree: take the builder's balancing chain out and give the gates that are then late an earlier
+  feed; bring the west-edge port registers within 0.3 ns.
+* The ECO's last antenna round: a margin that clears a net 1.6% over the rule.
+* The clean run alone at 12 threads, its record and the before-and-after table against run 30, the
+  hand-off read-back and release 1.1.
+
