@@ -198,6 +198,16 @@ inserted 4,557 diodes without the error; the test was stopped in the incremental
 followed, which, with the overflow that three iterations leave, began taking the trunk rule off
 net by net (GRT-0273), so the whole stage has not yet run through.
 
+A second run of the stage with that change (12 threads, alone but for a few short tests) repeated
+the routed figures exactly (33 iterations, -4.350 and -1.142 ns). Its setup repair brought setup at
+ss from -4.350 to -0.899 ns (TNS -1.6 ns, three endpoints left, the worst on the ``piezo_value[10]``
+output), resizing 854 cells and adding 73 buffers; its hold repair then worked on 800 endpoints and
+had not moved the worst, -1.142 ns at the scan input of ``u_averager.g_estimate[0].sum_d[1]``, a
+register behind a clock gate, after 180 iterations (it had added 139 hold buffers and brought hold
+TNS from -169.0 to -76.6 ns), when this work stopped. Both worst endpoints point at clock arrivals
+that moved between the tree stage's estimates and the global route's: an output port's register,
+and a scan path into a gated branch.
+
 Next
 ----
 
