@@ -15,10 +15,13 @@ detailed_route {*}$route_args
 # ANTENNAS
 # The router's wires differ from the guides, so a few nets can break the rule again. Up to three
 # rounds of diodes and routing, so that the final stage needs none. A net still over the rule is
-# reported here and left to the ECO stage's own rounds, which stop the flow if it remains.
+# reported here and left to the ECO stage's own rounds, which stop the flow if it remains. The
+# ratio margin grows by round (10, 20, 30%): on run 30's filled database the ECO stage's three
+# rounds at 10% left one net at a met1 side ratio of 406 against 400, the router's wire again
+# differing from the one that the repair had judged.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     global_route -start_incremental
-    repair_antennas_held $diode_cell -iterations 3 -ratio_margin 10
+    repair_antennas_held $diode_cell -iterations 3 -ratio_margin [expr {10 * $round}]
     global_route -end_incremental
     detailed_route {*}$route_args
 }

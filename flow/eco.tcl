@@ -332,7 +332,8 @@ set unrouted [unrouted_nets]
 # The router also clears the markers that the routing stage left, so it gets up to 24 passes. Its
 # antenna repair takes up to three rounds of diodes and routing (run 28's third ECO round left the
 # net into u_drive_0.u_sram/din0[16] over the rule after one), and a net still over the rule stops
-# the stage, so the final stage needs none.
+# the stage, so the final stage needs none. The ratio margin grows by round (10, 20, 30%): three
+# rounds at 10% on run 30's filled database left one net at 406 against 400.
 set route_end_iteration 24
 set left_by_routing [route_violations $previous_drc]
 set route_args [route_args $build/reports/${to}_route_drc.rpt]
@@ -343,7 +344,7 @@ if {$rerouted || $unrouted || $left_by_routing || [check_antennas]} {
     detailed_route {*}$route_args
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         global_route -start_incremental
-        repair_antennas_held $diode_cell -iterations 3 -ratio_margin 10
+        repair_antennas_held $diode_cell -iterations 3 -ratio_margin [expr {10 * $round}]
         global_route -end_incremental
         detailed_route {*}$route_args
     }
