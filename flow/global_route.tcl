@@ -37,6 +37,12 @@ set placed_capacitance [dict create]
 foreach net [trunk_nets] {
     dict set placed_capacitance [$net getName] [net_capacitance $net]
 }
+set placed_clock_capacitance [dict create]
+foreach net [[block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set placed_clock_capacitance [$net getName] [net_capacitance $net]
+    }
+}
 if {![dict size $placed_capacitance]} {
     error "no clock net carries the clock_trunk rule"
 }
@@ -73,8 +79,41 @@ if {[llength $detours]} {
     error "clock trunk nets detoured by the global route: [join $detours {, }]"
 }
 
-# REPAIR ON ROUTED PARASITICS
+# CLOCK NETS ON ROUTED ESTIMATES
+# The router detours some clock nets round the crowded middle of the band and the strips along the
+# SRAMs' read-data edges: on the tree-stage database of the flow at 978ff32, 18 clock nets came out
+# over 1.5 times and 0.03 pF above their placement estimates (up to 0.64 pF against 0.12), with
+# 1.3 ns of slew at the far pins and a gated branch 1.3 ns late. Marking them and the signal nets
+# round them for rerouting (incremental global route) left every route as it was, and neither
+# -critical_nets_percentage nor -resistance_aware changed them. Each is listed here; the clock pins
+# that they leave over the slew aim get a clock buffer beside them, as in the tree stage, and the
+# timing repair below takes the skew that remains.
 timing_summary routed $report_file
+set handle [open $report_file a]
+set detoured_clocks 0
+dict for {name placed} $placed_clock_capacitance {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} continue
+    set routed [net_capacitance $net]
+    if {$routed > 1.5 * $placed && $routed - $placed > 0.03e-12} {
+        incr detoured_clocks
+        puts $handle [format "clock_net_detoured %s placed_pf %.4f routed_pf %.4f" $name \
+            [expr {$placed * 1e12}] [expr {$routed * 1e12}]]
+    }
+}
+puts $handle "clock_nets [dict size $placed_clock_capacitance] detoured $detoured_clocks (over 1.5x and 0.03 pF above the placement estimate)"
+close $handle
+source $root/flow/clock_balance.tcl
+set clock_step_prefix grt
+global_route -start_incremental
+buffer_slow_clock_sinks $report_file
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_clock.rpt
+estimate_parasitics -global_routing
+clock_tree_summary routed $report_file
+
+# REPAIR ON ROUTED PARASITICS
+timing_summary clock_buffered $report_file
 repair_design -max_wire_length $routed_max_wire_length
 global_route -start_incremental
 detailed_placement
