@@ -103,17 +103,13 @@ dict for {name placed} $placed_clock_capacitance {
 }
 puts $handle "clock_nets [dict size $placed_clock_capacitance] detoured $detoured_clocks (over 1.5x and 0.03 pF above the placement estimate)"
 close $handle
+# The buffers are legalised and routed with the repair's own below: a separate incremental route
+# and parasitics estimate ahead of repair_design stop it with EST-0104 in this OpenROAD build.
 source $root/flow/clock_balance.tcl
 set clock_step_prefix grt
-global_route -start_incremental
 buffer_slow_clock_sinks $report_file
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_clock.rpt
-estimate_parasitics -global_routing
-clock_tree_summary routed $report_file
 
 # REPAIR ON ROUTED PARASITICS
-timing_summary clock_buffered $report_file
 repair_design -max_wire_length $routed_max_wire_length
 global_route -start_incremental
 detailed_placement
@@ -141,6 +137,7 @@ check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
 timing_summary repaired $report_file
+clock_tree_summary repaired $report_file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report_file
