@@ -10,10 +10,15 @@ file delete $report_file
 # Signals stay on met1 to met4, since met5 belongs to the chip grid. The lower layers lose the
 # most to pin access and the rails, and met3 carries the through-bus on a third of its tracks in
 # the band. Lower adjustments on met1 (0.30) and met3 (0.05) cleared global route at density 0.4
-# but left the detailed router 77,289 met1-heavy markers; at density 0.4 these settings route
-# globally without overflow within 30 iterations. Pin access is left to the detailed router.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# but left the detailed router 77,289 met1-heavy markers; at density 0.4, 0.45 and 0.35 on met1 and
+# met2 routed globally without overflow within 30 iterations (run 30). On the tree-stage database of
+# the flow at 978ff32 those settings took 33 congestion iterations and detoured 18 clock nets round
+# the band's crowded middle (up to 0.64 pF against 0.12 estimated): setup -4.350 ns and hold
+# -1.142 ns at ss before repair, 7.39 m of wire. With 0.35 and 0.25 the same database routed in a
+# quarter of the time with 7.00 m, four clock nets over 1.5 times their estimate (none over
+# 0.28 pF), setup -1.387 ns and hold +0.135 ns at ss. Pin access is left to the detailed router.
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
