@@ -90,9 +90,11 @@ if {[llength $detours]} {
 # over 1.5 times and 0.03 pF above their placement estimates (up to 0.64 pF against 0.12), with
 # 1.3 ns of slew at the far pins and a gated branch 1.3 ns late. Marking them and the signal nets
 # round them for rerouting (incremental global route) left every route as it was, and neither
-# -critical_nets_percentage nor -resistance_aware changed them. Each is listed here; the clock pins
-# that they leave over the slew aim get a clock buffer beside them, as in the tree stage, and the
-# timing repair below takes the skew that remains.
+# -critical_nets_percentage changed them; the layer adjustments above brought them to four. Each is
+# listed here, and the timing repair below takes the skew that they leave. Clock buffers added here
+# by odb ahead of repair_design stop it with EST-0104 in this OpenROAD build, even after an
+# incremental route and a new estimate, so a clock pin over the slew limit on extracted parasitics
+# is left to the ECO stage.
 timing_summary routed $report_file
 set handle [open $report_file a]
 set detoured_clocks 0
@@ -108,11 +110,6 @@ dict for {name placed} $placed_clock_capacitance {
 }
 puts $handle "clock_nets [dict size $placed_clock_capacitance] detoured $detoured_clocks (over 1.5x and 0.03 pF above the placement estimate)"
 close $handle
-# The buffers are legalised and routed with the repair's own below: a separate incremental route
-# and parasitics estimate ahead of repair_design stop it with EST-0104 in this OpenROAD build.
-source $root/flow/clock_balance.tcl
-set clock_step_prefix grt
-buffer_slow_clock_sinks $report_file
 
 # REPAIR ON ROUTED PARASITICS
 repair_design -max_wire_length $routed_max_wire_length
@@ -142,6 +139,7 @@ check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
 timing_summary repaired $report_file
+source $root/flow/clock_balance.tcl
 clock_tree_summary repaired $report_file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3 >> $report_file
