@@ -141,7 +141,17 @@ dict for {net_name entry} $electrical_nets {
     set box [$driver getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend electrical_buffers [insert_buffer_at $label $cell $net $loads SIGNAL $x $y]
+    # A net of a planned buffer tree is dont-touch so that repairs keep the tree; one that
+    # extraction finds over a limit is buffered like any other, and both its parts stay held (run
+    # 32's first ECO stopped with ODB-0373 on a scan-enable leaf net).
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
+    set buffer [insert_buffer_at $label $cell $net $loads SIGNAL $x $y]
+    if {$held} {
+        $net setDoNotTouch 1
+        [[$buffer findITerm X] getNet] setDoNotTouch 1
+    }
+    lappend electrical_buffers $buffer
     puts $handle [format "electrical_buffer %s %s on %s for %d loads, %.1f fF; %s %s against %s" \
         $label $cell $net_name [llength $loads] [expr {$capacitance * 1e15}] {*}$entry]
 }
