@@ -482,7 +482,11 @@ In run 30 (12 threads, from an empty build folder) synthesis took 2 minutes, the
 floorplan to detailed placement 16, the tree 10, global routing with its repairs 21, detailed
 routing 65, fill 2, the three ECO rounds with their extractions 33, 26 and 28, the final stage 15,
 and the extraction, views, GDS, hand-off and final timing 15. Sign-off followed (70
-minutes).
+minutes). Run 32, the first run of the new flow to the end (12 threads, beside trial runs up to
+global route), took 3 minutes from synthesis to the SRAM drivers, 16 for placement, 13 for the
+tree, 13 for global route with its repairs, 74 for detailed routing with two antenna rounds, 2 for
+fill, 1 for the extraction, 25 for the ECO (aim: 15), 1 for the final stage and about 10 for the
+extraction, views, GDS, hand-off and final timing (``runs/run32/stage_times.txt``).
 
 The don't-use list (``flow/dont_use.txt``, generated with the approved list by
 ``scripts/approved_cells.py``) is applied in every stage. Clock buffers and inverters of drive 12
@@ -501,12 +505,14 @@ their hold buffers at the functional clocks; sign-off's shift mode then finds th
   both, a hold margin of 0.05 ns, buffers kept within 300 um of their loads (800 um on routed
   estimates) and the don't-use list in force. Parasitic estimates scale the platform's layer RC to the extraction rules of each corner
   (specification, Parasitic estimates).
-* Global routing uses met1 to met4 with adjustments of 0.45, 0.35, 0.1 and 0.1, up to 50 congestion
-  iterations, and stops on any overflow, or on a clock root or trunk net whose routed capacitance is
-  over 1.5 times and over 0.1 pF above its placement estimate. The electrical and timing repairs on routed parasitics come
-  first, setup with a 0.15 ns margin, then the antenna diodes (five rounds at a 30% ratio margin).
-* Detailed routing runs up to 20 passes and up to three antenna rounds. Fill cells only (no decap)
-  are placed after it.
+* Global routing uses met1 to met4 with adjustments of 0.35, 0.25, 0.1 and 0.1 (release 1.0: 0.45
+  and 0.35 on met1 and met2), up to 100 congestion iterations, and stops on any overflow, or on a
+  clock root or trunk net whose routed capacitance is over 1.5 times and over 0.1 pF above its
+  placement estimate. It lists every clock net over 1.5 times and 0.03 pF above its estimate
+  (specification, Clock tree). The electrical and timing repairs on routed parasitics come first,
+  setup with a 0.15 ns margin, then the antenna diodes (five rounds at a 30% ratio margin).
+* Detailed routing runs up to 20 passes and up to three antenna rounds, at a ratio margin of 10,
+  20 and 30%. Fill cells only (no decap) are placed after it.
 * The ECO stage is one round on the filled, routed database with its extracted parasitics (the
   kit's maximum rules at ss, minimum at ff, each extraction in a session of its own, because
   extraction spoils the database in memory). It acts only on what is over a limit: a port register

@@ -619,8 +619,9 @@ nominal capacitance and 1.20 to 1.24 times the resistance, and the minimum rules
 global-route estimates were up to 0.74 ns optimistic against extraction on the same paths at ss:
 the launch clock 0.39 ns later, the data path 0.57 ns longer and the capture clock 0.22 ns later on
 a 10 ns path through the configuration registers. Setup repair at global route keeps a margin of
-0.15 ns for what remains; the gap on the scaled values has not yet been measured on a routed build
-of this flow.
+0.15 ns for what remains. On the scaled values run 32's worst setup at ss went from -0.103 ns on
+global route's estimates after repair to -0.383 ns extracted after detailed routing (the worst
+endpoints are not the same paths), a gap over the margin.
 
 Power grid
 ^^^^^^^^^^
@@ -701,6 +702,18 @@ ns of slew; the trunk is therefore ``clkbuf_16`` and the leaves ``clkbuf_8``.
   (run 31). The global route stage compares each of them with its placement estimate and stops if
   one comes out more than 1.5 times and more than 0.1 pF larger in capacitance (run 27: the
   ``clk_rf`` root went round an SRAM, 0.593 pF against 0.241).
+* Global route lists every clock net that comes out over 1.5 times and 0.03 pF above its placement
+  estimate. With the layer adjustments of release 1.0 (0.45 and 0.35 on met1 and met2) the router
+  took 33 congestion iterations on the tree-stage database of the flow at 978ff32 and sent 18
+  clock nets round the band's crowded middle and the strips along the SRAMs' read-data edges (up to
+  0.64 pF against 0.12 estimated, 1.3 ns of slew at the far pins), which put setup at -4.350 ns and
+  hold at -1.142 ns at ss before repair. Rerouting those nets and the signal nets round them in an
+  incremental route changed nothing, nor did ``-critical_nets_percentage``; the router gives clock
+  nets no precedence that this flow can set, so the clock nets are not routed ahead of the signals.
+  With 0.35 and 0.25 the same database routed with four such nets, none above 0.28 pF, and setup
+  and hold at ss read -1.387 and +0.135 ns before repair. The timing repair takes the skew that
+  they leave, and the ECO stage buffers a clock pin that extraction finds over the slew limit;
+  clock buffers added by odb at global route stop the repair that follows (EST-0104).
 
 After the tree stage nothing moves a register or adds a clock cell for skew or clock slew unless the
 ECO finds a pin over sign-off's limit on extracted wires.
@@ -712,8 +725,14 @@ registers within 0.300 ns of the mean at ss and 0.097 ns at ff, the ``clk_diag``
 within 0.243 ns at ss, and every clock pin under 0.221 ns of slew at ss; it added 82 clock-sink
 buffers. The 7.9 ns came from the learning engine's gate, which a tap had made 1.3 ns late; a tap
 that would make its gate late is now refused. Release 1.0's tree (run 30, extracted) put the
-registers between 4.370 and 5.853 ns at ss. The clean run of this flow, which will give the figures
-as routed, has not been made yet.
+registers between 4.370 and 5.853 ns at ss. Run 32's tree stage (the flow as it stands) put them
+between 5.558 and 6.546 ns at ss (mean 6.016) with the port registers within 0.408 ns, and its
+global route's estimates after repair between 5.371 and 6.599 ns with the port registers within
+0.426 ns; extracted, before the ECO, the mean was 5.802 ns and 39 port registers at the west edge
+and in the north-west segment lay 0.50 to 0.81 ns after it, over sign-off's 0.5 ns. The long
+branches to the edges are slower on extracted wires than the estimates on which the tree stage
+balances them, so the tree as it stands does not meet the port-skew limit; no run of this flow has
+passed sign-off.
 
 Timing budgets
 ^^^^^^^^^^^^^^

@@ -208,14 +208,121 @@ TNS from -169.0 to -76.6 ns), when this work stopped. Both worst endpoints point
 that moved between the tree stage's estimates and the global route's: an output port's register,
 and a scan path into a gated branch.
 
+Clock nets at global route
+--------------------------
+
+The cause of the fall between the tree stage's estimates and the global route's (setup -4.350 ns,
+hold -1.142 ns at ss before repair) was found on the tree-stage database of the flow at 978ff32
+(``runs/run32/experiments.txt``): the router sent 18 clock nets round the crowded middle of the
+band and the strips along the SRAMs' read-data edges during its 33 congestion iterations. Their
+capacitance rose from 0.09 to 0.22 pF estimated to 0.13 to 0.64 pF routed; all had their pins
+between x = 770 and 1530 um, and their guides reached the die's south edge and x = 1840 um. The worst
+hold path ran into a register behind the ``u_averager.g_estimate[0]`` gate, whose capture clock
+passed a detoured delay-chain net (0.556 pF, the next buffer 1.43 ns) and a detoured leaf (1.3 ns
+of slew at the pin).
+
+Tried, on that database (global route alone, timing read on its estimates before repair):
+
+==============================================  ==========  ========  =========  ==========
+change                                          clock nets  wire (m)  setup ss   hold ss
+                                                detoured               (ns)       (ns)
+==============================================  ==========  ========  =========  ==========
+none (adjustments 0.45, 0.35, 0.1, 0.1)         18          7.39      -4.350     -1.142
+clock nets on met1 to met4 (not met3 and met4)  18          n/a       -3.691     -1.062
+the 18 nets and the 19,598 signal nets round    18          7.39      -4.350     -1.142
+them marked for an incremental reroute,
+three rounds (nothing was rerouted)
+``-critical_nets_percentage 10``                18          7.39      -4.350     -1.142
+``-use_cugr``                                   57          8.33      -4.457     -1.294
+                                                (110,202 overflow left)
+adjustments 0.35 and 0.25 on met1 and met2      4           7.00      -1.387     +0.135
+==============================================  ==========  ========  =========  ==========
+
+"Detoured" is over 1.5 times and 0.03 pF above the placement estimate. The flow takes the last
+row. A try of ``-resistance_aware`` was stopped unfinished. The router offers no way that this
+flow found to route clock nets ahead of the signals, so item 2's "routed or guided ahead" is not
+met; the stage lists the detoured clock nets in its report. Clock-sink buffers inserted by odb at
+global route, ahead of ``repair_design``, stop the repair with EST-0104 in this OpenROAD build,
+even after an incremental route and a new estimate between them; the ECO stage buffers any clock
+pin that extraction finds over the slew limit.
+
+Tree tries on the same placement: ``-delay_buffer_derate 0`` gave the same tree (the option
+governs macro-to-register balancing, and the SRAM clock pins are off the net while the tree is
+built); ``-no_insertion_delay`` took the builder's 2.25 ns balancing chain out (ungated mean
+4.00 ns at ss against 6.09) but left gated branches up to 2.18 ns late, since the gates then hang
+at the registers' depth and no tap within 300 um is early enough (port skew 0.862 ns). A
+``clkbuf_4`` of their own for the late west-edge port registers, fed from the net one or two
+buffers above their leaf, measured 0.33 to 0.43 ns off the mean against 0.36 to 0.42 before: the
+ancestor's wire to the edge costs what the skipped buffer saves. Neither was kept.
+
+Run 32
+------
+
+``make signoff NUM_CORES=12`` in a fresh clone of 572e4b1 with an empty build folder, beside trial
+runs of 3 to 8 threads up to global route (``runs/run32/``). Through the tree stage it repeated the
+flow at 978ff32 from run 31's scan database exactly (the same tree-stage figures to the last
+digit), in 32 minutes from synthesis. Global route stopped three times on the stage's own new
+code, and after each fix the clone was advanced and ``make signoff`` continued from global route,
+the earlier stages' inputs being unchanged: at 572e4b1 and 31070ab clock-sink buffers added by odb
+ahead of ``repair_design`` stopped it with EST-0104 (first try stopped by hand once the same stop
+was seen in a trial on the same database), and the second try was also stopped by hand to take the
+new layer adjustments (ce5222d); at 5a65ce5 the stage ran through in 13 minutes. Detailed route
+(74 minutes) and fill ran at d9164c7's scripts; the ECO stopped once with ODB-0373 (fixed in
+bad2298) and was run again.
+
+Figures (``runs/run32/``; ss on the RC of the slow corner until extraction):
+
+===========================================  =================================================
+tree stage, after repair                     registers 5.558 to 6.546 ns at ss (mean 6.016);
+                                             port skew +0.408 ns (``u_link.config_address[2]``);
+                                             worst clock pin slew 0.221 ns at ss; setup -0.000,
+                                             hold +0.261 (ss) and +0.050 (ff); 705 ``clkbuf_16``,
+                                             1,327 ``clkbuf_8``, 66 ``clkbuf_4``, 19 delay cells
+global route                                 no overflow after 17 iterations, 7.00 m of wire,
+                                             4 clock nets detoured (up to 0.28 pF); before repair
+                                             setup -1.387 ns, hold +0.135 (ss), -0.011 (ff); after
+                                             setup -0.103 (TNS -0.181), hold +0.220 (ss), +0.036
+                                             (ff); registers 5.371 to 6.599 ns (mean 5.854), port
+                                             skew +0.426; a planned scan-enable leaf net left at
+                                             1.83 ns of slew and 0.43 pF
+detailed route                               71,927 markers after the first pass, 0 after the
+                                             tenth; antenna rounds: 188 nets, then 5, then none;
+                                             5.54 m of wire
+extracted, before the ECO                    setup -0.383 ns (TNS -13.4) and hold -0.105 at ss,
+                                             hold -0.128 at ff; port registers' mean 5.802 ns at
+                                             ss, 96 port registers over 0.45 ns from it and 39 over
+                                             sign-off's 0.5 (worst +0.805, ``u_playback.drive_q``
+                                             at the west edge; ``u_link.bin`` +0.655), which the
+                                             ECO's step (a leaf within 80 um and 0.15 ns of the
+                                             mean) cannot move; the through-bus output stage 0.578
+                                             ns early behind its gate (given a delay cell)
+===========================================  =================================================
+
+The tree stage's port registers at the west edge (0.39 to 0.42 ns late on placement estimates)
+came 0.5 to 0.8 ns late once extracted, while the mean moved earlier by 0.2 ns: the long branches
+to the edges are slower on extracted wires than the estimates said, and the builder's balance is
+made on the estimates. Sign-off's port-skew check cannot pass on this tree without a change at the
+tree stage (see Next).
+
 Next
 ----
 
-* Find why setup and hold fall so far between the tree stage's estimates and the global route's on
-  this flow (-4.350 and -1.142 ns at ss before repair), before a clean run.
-* The tree: take the builder's balancing chain out and give the gates that are then late an earlier
-  feed; bring the west-edge port registers within 0.3 ns.
-* The ECO's last antenna round: a margin that clears a net 1.6% over the rule.
+* Port registers at the edges: the tree stage's balance on placement estimates does not hold once
+  extracted (west-edge registers +0.39 to +0.42 ns at the tree, +0.5 to +0.8 ns extracted, with the
+  mean 0.2 ns earlier). Next: give the edge port registers leaves of their own on a short, separately
+  balanced feed from the trunk (the issue's "edge regions beside their pins"), aim them early on the
+  estimates by the measured drift, and check the result at global route against extraction.
+* The planned scan-enable tree left one leaf net (``scan_en_buffered942_tree1_232``) at 0.43 pF and
+  1.83 ns of slew at global route; its 19 loads lie in three units (learning engine, diagnostics,
+  link). The planner's grouping has to keep a leaf's loads within the reach that its slew aim
+  allows; the ECO buffered it.
+* Setup on extracted parasitics fell 0.28 ns below the global-route figure (-0.103 to -0.383 ns at
+  ss), more than the 0.15 ns margin; the gap on the scaled RC is now measured once and the margin is
+  to follow it.
+* Clock nets ahead of the signals (item 2) is not met: the router offers no precedence that this
+  flow found. The detours are down to four nets with the new layer adjustments.
+* Insertion delay: 2.25 ns of the tree's 6 ns at ss is the builder's balancing chain; taking it out
+  (``-no_insertion_delay``) needs an earlier feed for the gates, which then hang at the registers'
+  depth.
 * The clean run alone at 12 threads, its record and the before-and-after table against run 30, the
   hand-off read-back and release 1.1.
-
