@@ -74,7 +74,9 @@ source $root/flow/clock_balance.tcl
 set port_aim 0.45
 set port_reach 80.0
 set port_far_check 0
-set clock_step_prefix $to
+# Names of cells and nets must not begin with a digit (Verilog identifiers): run 32's ECO named them
+# after the stage, 6_1_eco_*, and sign-off's equivalence check could not read the netlist.
+set clock_step_prefix eco_$to
 set moved_clock_nets {}
 sta::worst_slack_cmd max
 balance_port_registers $report_file
