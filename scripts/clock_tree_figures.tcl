@@ -139,11 +139,28 @@ report_clock_skew
 # capacitance at ss and ff.
 source $root/flow/clock_balance.tcl
 clock_tree_summary $stage -
+# Routed lengths come from report_wire_length's file (dbWire's length reaches Tcl as a pointer).
+set trunk_nets {}
+foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets [$net getName] }
+}
+set length_file [file join $build reports clock_trunk_lengths.csv]
+file delete $length_file
+report_wire_length -net $trunk_nets -detailed_route -file $length_file
+set lengths [dict create]
+set handle [open $length_file]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^drt:\s+(\S+)\s+([0-9.]+)} $line -> name length]} { dict set lengths $name $length }
+}
+close $handle
 set trunks 0
 foreach net [[block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
     incr trunks
-    set length [expr {[$net getWire] eq "NULL" ? "unrouted" : [format %.1f [microns [[$net getWire] getLength]]]}]
+    if {![dict exists $lengths [$net getName]]} {
+        error "no routed length reported for [$net getName]"
+    }
+    set length [format %.1f [dict get $lengths [$net getName]]]
     set capacitances {}
     foreach corner {ss ff} {
         lappend capacitances [format %.4f [expr {[sta::Net_capacitance [get_nets [$net getName]] \
