@@ -113,11 +113,13 @@ of each run that decided something is in the file named in the last column.
                  stages (tree,     after 67       tree
                  placement,        iterations;    repair
                  ECO)              stopped)
-32  572e4b1 to   clean clone, 12   ECO and final  -0.383     -13.384   -0.128   0         0      n/a        ``stage_work.rst``,
-    bad2298      threads,          (port skew     extracted            (ff)                                 ``run32/``
-                 advanced at       over the       before
-                 global route      limit on 39    ECO
-                 and ECO           registers)
+32  572e4b1 to   clean clone, 12   full sign-off  -0.076     -0.076    +0.037   0         0      n/a        ``stage_work.rst``,
+    bad2298      threads,          (SIGNOFF FAIL:                      (ff,                                 ``run32/``
+                 advanced at       port                                flow)
+                 global route      skew, setup,
+                 and ECO           one load,
+                                   netlist
+                                   names)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

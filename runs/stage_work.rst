@@ -233,8 +233,7 @@ the 18 nets and the 19,598 signal nets round    18          7.39      -4.350    
 them marked for an incremental reroute,
 three rounds (nothing was rerouted)
 ``-critical_nets_percentage 10``                18          7.39      -4.350     -1.142
-``-use_cugr``                                   57          8.33      -4.457     -1.294
-                                                (110,202 overflow left)
+``-use_cugr`` (110,202 of overflow left)        57          8.33      -4.457     -1.294
 adjustments 0.35 and 0.25 on met1 and met2      4           7.00      -1.387     +0.135
 ==============================================  ==========  ========  =========  ==========
 
@@ -297,6 +296,30 @@ extracted, before the ECO                    setup -0.383 ns (TNS -13.4) and hol
                                              mean) cannot move; the through-bus output stage 0.578
                                              ns early behind its gate (given a delay cell)
 ===========================================  =================================================
+
+The ECO (25 minutes alone at 12 threads, against the aim of 15) added 277 cells and resized 39
+(40 clock-sink buffers, two electrical buffers, among them one on the planned scan-enable leaf
+net, 228 hold buffers, a delay cell on the through-bus output gate and one on a port register),
+with 19 diodes; its router and three antenna rounds left no marker and no antenna net, and its
+setup repair ended at -0.028 ns on its estimate (RSZ-0062). The final stage (1 minute) needed no
+antenna round. The flow's final timing read setup -0.071 ns at ss (one endpoint: the
+``u_link.sample_cavity[0]`` to ``u_averager.g_error[5]`` clock-gate enable), hold +0.313 ns at ss
+and +0.037 ns at ff, and the 154 limited SRAM pins at 0.068 ns of slew at worst (limit 0.15).
+
+Sign-off (``signoff run --record``) failed: port skew 0.795 ns at ss on ``clk_rf`` (30 of 718 port
+registers over 0.5 ns, ``u_playback.drive_q[15]`` worst), setup -0.076 ns at ss (the path above),
+one pin 0.13 fF over its capacitance limit (``_084010_/Y``, 85.28 fF against 85.15), and the
+checks that read the final netlist (rtl, structure, crossings, equiv, the final netlist's gate
+simulation, power, ir) could not run: the
+ECO had named its clock cells and nets after the stage (``6_1_eco_*``), which is no Verilog
+identifier, and yosys stopped on them. The ECO now names them ``eco_6_1_eco_*`` (e89056e).
+Design, size, bench, coverage, mutants, placement, antenna, grid, macros, parasitics, corners,
+constraints, exceptions, SDC, routing, LVS, DRC (density not checked) and goals passed: ``SIGNOFF
+FAIL``, 18 passed, 10 failed (``runs/run32/signoff.txt``; sign-off took 52 minutes beside the
+project checks). The project checks failed too, since the scan-shift simulation could not compile
+the final netlist for the same names. Sign-off notes that it held the nets with the double-spacing
+rule to the LEF's spacing, not to the rule's. The record that sign-off wrote stays in the run's
+clone; ``runs/signoff.csv`` is still run 30's.
 
 The tree stage's port registers at the west edge (0.39 to 0.42 ns late on placement estimates)
 came 0.5 to 0.8 ns late once extracted, while the mean moved earlier by 0.2 ns: the long branches
