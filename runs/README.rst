@@ -114,8 +114,8 @@ of each run that decided something is in the file named in the last column.
                  placement,        iterations;    repair
                  ECO)              stopped)
 32  572e4b1 to   clean clone, 12   full sign-off  -0.076     -0.076    +0.037   0         0      n/a        ``stage_work.rst``,
-    bad2298      threads,          (SIGNOFF FAIL:                      (ff,                                 ``run32/``
-                 advanced at       port                                flow)
+    bad2298      threads,          (SIGNOFF                            (ff,                                 ``run32/``
+                 advanced at       FAIL: port                          flow)
                  global route      skew, setup,
                  and ECO           one load,
                                    netlist
