@@ -80,7 +80,8 @@ proc clock_leaves {clock {corner ss}} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match "*__clkbuf_*" $master] && ![string match "sram_clock_*" [$inst getName]]} {
+            if {([string match "*__clkbuf_*" $master] || [string match "tree_trunk_delay*" [$inst getName]]) \
+                    && ![string match "sram_clock_*" [$inst getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} { lappend queue $output }
                 continue

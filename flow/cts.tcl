@@ -47,7 +47,7 @@ proc gate_of {iterm} {
     for {set depth 0} {$depth < 40} {incr depth} {
         set master [[$upstream getMaster] getName]
         if {[string match "*dlclkp*" $master]} { return $upstream }
-        if {![string match "*__clkbuf_*" $master]} { return other }
+        if {![regexp {__(clkbuf_\d+|clkdlybuf4s\d+_\d+)$} $master]} { return other }
         set input [[$upstream findITerm A] getNet]
         if {$input eq "NULL"} { return other }
         if {[llength [$input getBTerms]]} {
@@ -103,6 +103,139 @@ proc ungated_leaves {} {
     }
     return $leaves
 }
+
+# TRUNK BALANCE
+# The builder balanced its register tree on its own delay model. On the flow's placement estimates
+# run 32's tree had its west half (2,883 registers below clkbuf_1_0_1) 0.25 ns after its east half
+# (1,985 registers): the same depth, but heavier level-5 nets in the west. Top down over the first
+# branch points of the ungated tree, each branch whose registers arrive more than the tolerance
+# before those of its latest sibling gets a clock cell ahead of its first buffer: of the candidates
+# (in rising delay) the one that brings its mean nearest the latest sibling's, each tried on fresh
+# estimates. A first pass comes before the gate taps, which aim at the ungated mean that it leaves;
+# a second after them, since their loads shift the trunk again (run 32: three gates on
+# clknet_1_0_1_clk_rf_regs took that net to 0.21 pF).
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set trunk_tolerance 0.08
+set trunk_branch_levels 3
+set trunk_delays {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 \
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+proc is_tree_buffer {inst} {
+    return [regexp {__(clkbuf_\d+|clkdlybuf4s\d+_\d+)$} [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a tree buffer through buffers alone (no gate).
+proc ungated_registers_below {inst} {
+    set found {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set net [[$current findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[is_tree_buffer $load]} {
+                lappend queue $load
+            } elseif {[is_register_clock $iterm]} {
+                lappend found "[$load getName]/CLK"
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins corner} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach name $pins {
+        set arrival [rise_arrival [get_pins $name] $corner]
+        if {$arrival ne ""} { lappend values $arrival }
+    }
+    if {![llength $values]} { return "" }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Branch nets of the ungated tree, level by level: nets that drive two or more tree buffers with
+# registers below them.
+proc trunk_branches {} {
+    set levels {}
+    set queue [list [[[block] findBTerm clk_rf] getNet]]
+    while {[llength $queue] && [llength $levels] < $::trunk_branch_levels} {
+        set next {}
+        set branch_nets {}
+        foreach net $queue {
+            set children {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {![is_tree_buffer $load]} continue
+                set pins [ungated_registers_below $load]
+                if {[llength $pins]} { lappend children [list $load $pins] }
+            }
+            if {[llength $children] >= 2} {
+                lappend branch_nets [list $net $children]
+                foreach child $children { lappend next [[[lindex $child 0] findITerm X] getNet] }
+            } elseif {[llength $children] == 1} {
+                lappend next [[[lindex $children 0 0] findITerm X] getNet]
+            }
+        }
+        if {[llength $branch_nets]} { lappend levels $branch_nets }
+        set queue $next
+    }
+    return $levels
+}
+
+proc balance_trunk {report_file pass} {
+    set handle [open $report_file a]
+    set added 0
+    foreach level [trunk_branches] {
+        estimate_parasitics -placement
+        foreach entry $level {
+            lassign $entry net children
+            set means {}
+            foreach child $children {
+                lappend means [mean_arrival [lindex $child 1] ss]
+            }
+            set latest [tcl::mathfunc::max {*}$means]
+            foreach child $children mean $means {
+                lassign $child buffer pins
+                set early [expr {$latest - $mean}]
+                puts $handle [format "trunk_branch pass %d %s on %s registers %d mean %.3f early %.3f ns (ss)" \
+                    $pass [$buffer getName] [$net getName] [llength $pins] $mean $early]
+                if {$early <= $::trunk_tolerance} continue
+                set input [$buffer findITerm A]
+                lassign [$buffer getLocation] x y
+                regsub -all {[^A-Za-z0-9]+} [$buffer getName] _ label
+                set label tree_trunk_delay${pass}_$label
+                set best {}
+                foreach cell $::trunk_delays {
+                    set cell_inst [insert_clock_buffer $label $cell $net [list $input] $x $y]
+                    estimate_parasitics -placement
+                    set after [expr {$latest - [mean_arrival $pins ss]}]
+                    if {![llength $best] || abs($after) < abs([lindex $best 1])} { set best [list $cell $after] }
+                    # The cell comes out again; the chosen one goes back in below.
+                    set cell_net [[$cell_inst findITerm X] getNet]
+                    $input disconnect
+                    $input connect $net
+                    odb::dbInst_destroy $cell_inst
+                    odb::dbNet_destroy $cell_net
+                    if {$after < -$::trunk_tolerance} break
+                }
+                lassign $best cell after
+                if {abs($after) >= $early} continue
+                insert_clock_buffer $label $cell $net [list $input] $x $y
+                incr added
+                puts $handle [format "trunk_delay pass %d %s %s from %.3f to %+.3f ns early (predicted, ss)" \
+                    $pass [$buffer getName] $cell $early $after]
+            }
+        }
+    }
+    puts $handle "trunk_delays pass $pass $added"
+    close $handle
+}
+balance_trunk $report_file 1
 
 # GATE TAPS
 # The tree builder hangs the 54 clock gates on a tree of their own and pads it with delay buffers,
@@ -179,6 +312,8 @@ for {set removed 1} {$removed} {} {
         incr removed
     }
 }
+
+balance_trunk $report_file 2
 
 # EARLY BRANCHES
 # A gate still early after the taps gets a delay cell ahead of its clock pin: the one whose delay
@@ -338,12 +473,19 @@ clock_tree_summary repaired $report_file
 
 # CLOCK ROUTING
 # The root and trunk nets get double spacing on met3 and met4, where clock nets are routed: the
-# clock ports' nets and every net within four clock cells of its port that drives only clock
-# cells. With the rule on all 385 nets that drive only clock cells (run 31), global routing had not
-# removed its overflow after 100 congestion iterations, began to take the rule off net by net, and
-# was stopped; without any rule it routed after 77. The builder's own rule stays off and the rule
-# goes on after the repair above, since repair_timing after a tree built with one can stop with
-# ODB-0445 in this OpenROAD build.
+# clock ports' nets, every net within four clock cells of its port that drives only clock cells,
+# and every other net that drives only clock cells and whose pins span 300 um or more (half
+# perimeter). In run 32, without the last group, the detailed router took
+# clknet_1_0_0_clk_rf_regs (473 um between its pins, 0.107 pF on its global route, guides within
+# the band) 330 um north round the band's crowded middle, to 0.226 pF extracted, and every
+# register of the west half came 0.3 ns later. With the rule on all 385 nets that drive only clock
+# cells (run 31, layer adjustments of 0.45 and 0.35 on met1 and met2), global routing had not
+# removed its overflow after 100 congestion iterations; with the present adjustments and the rule
+# on the 173 nets of 300 um and more (on run 32's tree) it routed without overflow. The builder's
+# own rule stays off and the rule goes on after the repair above, since repair_timing after a
+# tree built with one can stop with ODB-0445 in this OpenROAD build; the global-route stage lifts
+# it for its repairs (GRT-0183).
+set trunk_span 300.0
 set trunk_depth 4
 proc is_clock_cell {inst} {
     return [regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|sdlclkp)_\d+$} [[$inst getMaster] getName]]
@@ -381,8 +523,32 @@ foreach port {clk_rf clk_diag} {
         set queue [concat $queue $next]
     }
 }
+set near_port [llength $trunks]
+foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_cell [$driver getInst]]} continue
+    set trunk 1
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![is_clock_cell [$iterm getInst]]} {
+            set trunk 0
+            break
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$trunk || [llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < [dbu $trunk_span]} continue
+    $net setNonDefaultRule $trunk_rule
+    lappend trunks [$net getName]
+}
 set handle [open $report_file a]
-puts $handle "clock_trunk_nets [llength $trunks] with double spacing on met3 and met4 (within $trunk_depth clock cells of the port)"
+puts $handle "clock_trunk_nets [llength $trunks] with double spacing on met3 and met4 ($near_port within $trunk_depth clock cells of the port, [expr {[llength $trunks] - $near_port}] spanning $trunk_span um or more)"
 close $handle
 
 global_connect

@@ -99,8 +99,10 @@ set setup_margin 0.14
 # the limits the step took 73 nets, and the rerouted net of one buffer, 12 um from
 # u_config.g_cavity[7].fwd_cal_i_value[1], led the router's third pass to rip up that flip-flop's
 # reset net, whose RESET_B pin then had no access point (DRT-1231; run 16's first tries, with or
-# without padding around the new cells).
-set electrical_ratio 1.0
+# without padding around the new cells). Pins within 2% of a limit are taken too: in run 32 the
+# output of _084010_ (a211oi_4) was under its limit on the filled database's extraction and came
+# out 0.13 fF over (85.28 against 85.15 fF) once the round's neighbours had been routed again.
+set electrical_ratio 0.98
 proc near_limit_nets {ratio} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits -digits 4
