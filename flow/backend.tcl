@@ -97,3 +97,26 @@ proc repair_antennas_held {args} {
     return $result
 }
 
+
+# The clock_trunk rule (double spacing on met3 and met4, put on the root and trunk nets by the tree
+# stage) is lifted around every incremental global route: with it on, the incremental route stopped
+# with GRT-0183 (heap underflow in 3D maze routing) in the global-route stage's repairs on run 32's
+# tree, and with GRT-0232 (congestion too high, after GRT-0273 had disabled the rule on one net) in
+# the detailed-route stage's first antenna round of run 33. The nets keep their routed wires, and
+# the rule goes back on the same nets before the next detailed route, which honours it on any of
+# them that it routes again. lift_trunk_rule returns the nets for restore_trunk_rule.
+proc lift_trunk_rule {} {
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend nets [list $net [$net getNonDefaultRule]]
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $nets
+}
+proc restore_trunk_rule {nets} {
+    foreach pair $nets {
+        [lindex $pair 0] setNonDefaultRule [lindex $pair 1]
+    }
+}

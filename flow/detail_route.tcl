@@ -20,9 +20,11 @@ detailed_route {*}$route_args
 # rounds at 10% left one net at a met1 side ratio of 406 against 400, the router's wire again
 # differing from the one that the repair had judged.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    set ruled [lift_trunk_rule]
     global_route -start_incremental
     repair_antennas_held $diode_cell -iterations 3 -ratio_margin [expr {10 * $round}]
     global_route -end_incremental
+    restore_trunk_rule $ruled
     detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $build/reports/5_2_antennas.rpt]

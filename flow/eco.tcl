@@ -46,6 +46,7 @@ foreach inst [[block] getInsts] {
 
 # REPAIR
 remove_fillers
+set ruled [lift_trunk_rule]
 global_route -start_incremental
 
 # A buffer of CELL at (x, y) that NET drives and that drives ITERMS on a new net of TYPE.
@@ -325,6 +326,7 @@ foreach entry [pin_cut_nets] {
 close $handle
 
 global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
+restore_trunk_rule $ruled
 
 # Nets that have lost their wires some other way also need the router: the timing repair's pin swaps
 # and the sizing of clock buffers leave nets without wires that the list above never sees. In run
@@ -357,9 +359,11 @@ close $handle
 if {$rerouted || $unrouted || $left_by_routing || [check_antennas]} {
     detailed_route {*}$route_args
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        set ruled [lift_trunk_rule]
         global_route -start_incremental
         repair_antennas_held $diode_cell -iterations 3 -ratio_margin [expr {10 * $round}]
         global_route -end_incremental
+        restore_trunk_rule $ruled
         detailed_route {*}$route_args
     }
     set violations [route_violations $build/reports/${to}_route_drc.rpt]
