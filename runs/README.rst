@@ -120,6 +120,12 @@ of each run that decided something is in the file named in the last column.
                  and ECO           one load,
                                    netlist
                                    names)
+33  ccfdd41      clean clone, 12   detailed       +0.039     0.000     +0.039   0         n/a    n/a        ``run33/``
+                 threads, trunk    route          (global              (ff,
+                 balance, trunk    (stopped,      route,               global
+                 rule on 200       GRT-0232 in    repaired)            route)
+                 nets              antenna
+                                   round)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the
