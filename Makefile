@@ -306,6 +306,14 @@ clock-tree-figures:
 
 .PHONY: clock-tree-figures
 
+# The load on each SRAM dout1 pin on the final database's extracted parasitics, against 90% of the
+# SRAM's limit (a report of figures; sign-off's electrical check holds the limit).
+sram-dout-load:
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(OPENROAD) scripts/sram_dout_load.tcl 2>&1 | tee $(BUILD_DIR)/logs/sram_dout_load.log
+
+.PHONY: sram-dout-load
+
 # The figures that the chip integration notes quote (pin groups, clock-tree arcs and clock pin
 # capacitance, link_valid setup and hold, antenna gate area, scan chain lengths), from the hand-off
 # views and the scan report of this build.
