@@ -572,9 +572,11 @@ drivers stage fixes each of the 224 registers in a free row within 20 um of its 
 placement (about 4 fF of wire and 1.6 fF of ``D`` pin), and the net between them is dont-touch, so no
 buffer comes between. Detailed placement only legalises them. The register's output then carries
 the long wire into the logic, in a cycle that starts at the clock edge, where the read path would
-have had it after the SRAM's clock-to-output. The flow's final timing report gives each ``dout1``
-load against 90% of the limit. Run 30 left these registers 55 to 147 um away, and its first ECO
-round buffered 15 ``dout1`` nets that extraction put over the limit.
+have had it after the SRAM's clock-to-output. ``make sram-dout-load`` reports each ``dout1``
+load on extracted parasitics against 90% of the limit. In run 34 the largest was 6.18 fF at ss
+(22%, ``u_drive_1.u_sram/dout1[6]``) and 5.41 fF at ff, with no buffer on any ``dout1`` net. Run 30
+left these registers 55 to 147 um away, and its first ECO round buffered 15 ``dout1`` nets that
+extraction put over the limit.
 
 The address, write-data and mask registers stay at the centre of their fan-in through the
 timing-driven pass, as in Floorplan above: the wire from them to the SRAM lies in a cycle that holds
@@ -591,7 +593,10 @@ input registers already at their fan-in, and again on the final places in detail
 loads are split by place, alternately at the median x and y, into groups of at most 24, each driven
 by a ``buf_4`` at its centre; the ``buf_4`` inputs are grouped again in twelves under a ``buf_8``,
 and so on until at most twelve buffers hang on the original driver. The nets inside a tree are
-dont-touch, so later repairs keep it; the net from the original driver stays open to them.
+dont-touch, so later repairs keep it; the net from the original driver stays open to them. One
+scan-enable leaf net (``scan_en_buffered942_tree1_232``, 19 loads in the learning engine, the
+diagnostics and the link) still ends at 0.44 pF and 1.77 ns of slew at global route; the ECO buffers
+it (runs 32 and 34).
 
 The tree aims at 0.75 ns of slew at ss, half the design's 1.5 ns limit. A ``buf_4`` at ss reaches
 0.75 ns at about 170 fF; 24 scan-enable pins are 96 fF (4.0 fF each), which leaves about 75 fF, or
@@ -621,7 +626,10 @@ the launch clock 0.39 ns later, the data path 0.57 ns longer and the capture clo
 a 10 ns path through the configuration registers. Setup repair at global route keeps a margin of
 0.15 ns for what remains. On the scaled values run 32's worst setup at ss went from -0.103 ns on
 global route's estimates after repair to -0.383 ns extracted after detailed routing (the worst
-endpoints are not the same paths), a gap over the margin.
+endpoints are not the same paths), a gap over the margin; with the trunk balance and the trunk rule
+(run 34) it went from +0.039 ns to -0.020 ns, a gap of 0.06 ns, within the margin, so the flow has
+no repair stage of its own on extracted parasitics before the ECO. Hold at ff went from +0.039 ns at
+global route to -0.009 ns extracted.
 
 Power grid
 ^^^^^^^^^^
@@ -657,7 +665,7 @@ Clock tree
 Both clocks enter on the south edge on met2 (see Pins), and their trees are routed on met3 and met4.
 Sign-off holds every clock pin to 0.15 ns of slew at tt and every register on a port path within
 0.5 ns of the mean arrival of every register clock pin on its clock, at each corner. The tree stage
-aims at 0.13 ns and 0.3 ns, so that routing has room.
+aims at 0.13 ns and 0.35 ns, so that routing has room.
 
 Sizes. At tt a ``clkbuf_8`` reaches 0.13 ns of output slew at about 68 fF (0.101 ns at 50 fF, 0.148
 ns at 80 fF, from the kit's tables at 0.2 ns input slew), a ``clkbuf_4`` at about 40 fF and a
@@ -665,74 +673,101 @@ ns at 80 fF, from the kit's tables at 0.2 ns input slew), a ``clkbuf_4`` at abou
 within 50 um (30 to 45 fF of pins, 20 to 30 fF of met1 and met2) is a ``clkbuf_8`` load, and a
 ``clkbuf_4`` serves one SRAM clock pin or a handful of registers. The trunk segments carry 0.1 to
 0.4 pF of wire and buffer inputs across the band, which at ss a ``clkbuf_16`` drives at 0.18 to 0.46
-ns of slew; the trunk is therefore ``clkbuf_16`` and the leaves ``clkbuf_8``.
+ns of slew; the trunk is therefore ``clkbuf_16`` and the leaves ``clkbuf_8``. At ss slews run about
+1.5 times those at tt, so the stage holds clock pins to 0.22 ns at ss.
 
-* The tree builder takes ``clkbuf_16`` for the root and trunk (``-tree_buf``) and ``clkbuf_8`` for
-  the leaves (``-sink_clustering_buffer``), clusters the registers itself (20 to 30 sinks within
-  50 um for most nets) and keeps its buffers off the SRAMs (``-obstruction_aware``). ``clkbuf_16``
-  and ``clkinv_16`` are approved for the trees only, so the stage releases them for the tree builder
-  alone. The builder adds no dummy loads, because these would be drive-16 cells that drive nothing.
-* The 14 SRAM clock pins are taken off ``clk_rf`` while the tree is built, because the builder would
-  give them a tree of their own and clock them well ahead of the registers. Afterwards each pin
-  gets a ``clkbuf_4`` of its own beside it, driven by the net that drives the nearest ungated leaf,
-  so it arrives about with that leaf's registers through no long leaf wire. Their read data goes
-  into a register at the pin after the falling edge (SRAM read-capture registers, below), so these
-  pins need no closer balance.
-* The 54 clock gates (``sdlclkp_4``) hang on a branch of their own. A gate whose registers arrive
-  more than 0.08 ns from the ungated registers' mean at ss moves to the buffer of the ungated tree,
-  within 300 um, whose arrival plus the gate's own branch delay lands its registers nearest the
-  mean; a buffer takes at most three gates. A gate still more than 0.08 ns early gets a delay cell
-  ahead of its clock pin (``clkdlybuf4s50_1``, ``s25_1`` or ``s15_1``, 0.84, 0.50 and 0.37 ns at ss),
-  the largest that leaves it no more than 0.08 ns late, and a second one if the first is not enough.
+The tree stage builds and balances the trees in this order, on placement parasitics with each
+corner's RC (Parasitic estimates), and nothing after it moves a register or adds a clock cell for
+skew:
+
+* SRAM clock pins. The 14 SRAM clock pins are taken off ``clk_rf`` while the tree is built, because
+  the builder would give them a tree of their own and clock them well ahead of the registers.
+* Builder. The tree builder takes ``clkbuf_16`` for the root and trunk (``-tree_buf``) and
+  ``clkbuf_8`` for the leaves (``-sink_clustering_buffer``), clusters the registers itself (20 to 30
+  sinks within 50 um for most nets) and keeps its buffers off the SRAMs (``-obstruction_aware``).
+  ``clkbuf_16`` and ``clkinv_16`` are approved for the trees only, so the stage releases them for
+  the builder alone. The builder adds no dummy loads, because these would be drive-16 cells that
+  drive nothing. It puts the 54 clock gates (``sdlclkp_4``) on a branch of their own and balances the
+  register tree against it with a chain of eight ``clkbuf_16`` (2.25 ns at ss) on the register
+  tree's root, which is most of the tree's insertion delay.
+* Trunk balance. The builder balances on its own delay model; on the flow's estimates its two halves
+  differed by 0.25 ns (run 32). Top down over the first three branch levels of the ungated tree,
+  each branch whose registers arrive more than 0.08 ns before those of its latest sibling gets a
+  clock cell ahead of its first buffer (``clkbuf_1`` to ``clkbuf_8``), the one that brings its mean
+  nearest, each tried on fresh estimates. The pass runs before the gate taps and again after them,
+  since their loads shift the trunk (run 34: five cells in each pass).
+* Gate taps. A gate whose registers arrive more than 0.08 ns from the ungated registers' mean moves
+  to the buffer of the ungated tree, within 300 um, whose arrival plus the gate's own branch delay
+  lands its registers nearest the mean; a buffer takes at most three gates. A gate still more than
+  0.08 ns early gets a delay cell ahead of its clock pin (``clkdlybuf4s50_1``, ``s25_1`` or
+  ``s15_1``, 0.84, 0.50 and 0.37 ns at ss), and a second one if the first is not enough.
+* SRAM clock pins return: each gets a ``clkbuf_4`` of its own beside it, driven by the net that
+  drives the nearest ungated leaf, so it arrives about with that leaf's registers through no long
+  leaf wire. Their read data goes into a register at the pin after the falling edge (SRAM
+  read-capture registers, above), so these pins need no closer balance.
 * Port registers. The registers on port paths (the scan chains' heads and tails among them) are
-  balanced in the tree stage against the mean of every register clock pin on their clock, as
-  sign-off measures. Where a gate's port registers are on average more than 0.3 ns early, the gate
-  gets the delay cell that brings their mean nearest the clock's mean. An ungated port register more
-  than 0.3 ns from the mean, or more than 150 um from its leaf buffer, moves to the nearest ungated
-  leaf within 150 um whose registers lie within 0.15 ns of the mean, or, if early and with no such
-  leaf, gets its own delay cell. A gated register never leaves its gate.
-* Clock pins over 0.22 ns of slew at ss (0.15 ns at tt, since slews at ss run about 1.5 times those at
-  tt) are split by net into clusters of at most eight within 50 um, each with a clock buffer at its
-  centre.
-* The root and trunk nets, the clock ports' nets and every net within four clock cells of its port
-  that drives only clock cells (23 nets on run 31's tree), get a non-default rule of double spacing
-  on met3 and met4 once the tree stage's repair is done; with a rule on them during
-  ``repair_timing`` after the tree, the repair can stop (ODB-0445) in this OpenROAD build. The rule
-  on all 385 nets that drive only clock cells kept global routing from removing its overflow
-  (run 31). The global route stage compares each of them with its placement estimate and stops if
-  one comes out more than 1.5 times and more than 0.1 pF larger in capacitance (run 27: the
-  ``clk_rf`` root went round an SRAM, 0.593 pF against 0.241).
-* Global route lists every clock net that comes out over 1.5 times and 0.03 pF above its placement
-  estimate. With the layer adjustments of release 1.0 (0.45 and 0.35 on met1 and met2) the router
-  took 33 congestion iterations on the tree-stage database of the flow at 978ff32 and sent 18
-  clock nets round the band's crowded middle and the strips along the SRAMs' read-data edges (up to
-  0.64 pF against 0.12 estimated, 1.3 ns of slew at the far pins), which put setup at -4.350 ns and
-  hold at -1.142 ns at ss before repair. Rerouting those nets and the signal nets round them in an
-  incremental route changed nothing, nor did ``-critical_nets_percentage``; the router gives clock
-  nets no precedence that this flow can set, so the clock nets are not routed ahead of the signals.
-  With 0.35 and 0.25 the same database routed with four such nets, none above 0.28 pF, and setup
-  and hold at ss read -1.387 and +0.135 ns before repair. The timing repair takes the skew that
-  they leave, and the ECO stage buffers a clock pin that extraction finds over the slew limit;
-  clock buffers added by odb at global route stop the repair that follows (EST-0104).
+  balanced against the mean of every register clock pin on their clock, as sign-off measures. Where
+  a gate's port registers are on average more than 0.3 ns early, the gate gets the delay cell that
+  brings their mean nearest the clock's mean. An ungated port register more than 0.3 ns from the
+  mean, or more than 150 um from its leaf buffer, moves to the nearest ungated leaf within 150 um
+  whose registers lie within 0.15 ns of the mean, or, if early and with no such leaf, gets its own
+  delay cell. A gated register never leaves its gate.
+* Clock pins over 0.22 ns of slew at ss are split by net into clusters of at most eight within 50
+  um, each with a clock buffer at its centre.
+* Repair, then the rule. Setup and hold are repaired at both corners; then the root and trunk nets
+  get a non-default rule of double spacing on met3 and met4: the clock ports' nets, every net within
+  four clock cells of its port that drives only clock cells, and every other net that drives only
+  clock cells and whose pins span 300 um or more (200 nets on run 34's tree).
 
-After the tree stage nothing moves a register or adds a clock cell for skew or clock slew unless the
-ECO finds a pin over sign-off's limit on extracted wires.
+Why the rule was off, and how it stays on. The rule cannot go on through the builder: with the
+builder's own rule, ``repair_timing`` after the tree can stop with ODB-0445 in this OpenROAD build,
+so the builder runs with ``-apply_ndr none`` and the stage puts the rule on after its repair. With
+the rule on, OpenROAD's incremental global route then fails on this congested band: in global
+route's repairs with GRT-0183 (heap underflow in 3D maze routing, on
+``clknet_6_13__leaf_clk_rf_regs``, run 32's tree), and in detailed routing's first antenna round with
+GRT-0232 (congestion too high, after GRT-0273 had taken the rule off one net; run 33). Every
+incremental global route (global route's repairs, the antenna rounds of detailed routing and of the
+ECO, the ECO's reroute) therefore takes the rule off the ruled nets and puts it back on the same
+nets before the detailed router runs, which honours it. The nets keep their routed wires or guides;
+a net that a repair reroutes gets its guide without the rule. The whole global route itself runs
+with the rule on. With the rule on all 385 nets that drive only clock cells, global route had not
+removed its overflow after 100 congestion iterations (run 31), which is why the rule stops at the
+300 um span.
 
-Run 31's tree stage (``reports/cts.txt``, placement parasitics with the RC of each corner, before
-the stage's later fixes to the gate taps and the trunk rule) put 9,675 register clock pins of
-``clk_rf`` between 5.709 and 7.884 ns at ss (mean 6.179) and 2.073 and 2.865 ns at ff, the port
-registers within 0.300 ns of the mean at ss and 0.097 ns at ff, the ``clk_diag`` port registers
-within 0.243 ns at ss, and every clock pin under 0.221 ns of slew at ss; it added 82 clock-sink
-buffers. The 7.9 ns came from the learning engine's gate, which a tap had made 1.3 ns late; a tap
-that would make its gate late is now refused. Release 1.0's tree (run 30, extracted) put the
-registers between 4.370 and 5.853 ns at ss. Run 32's tree stage (the flow as it stands) put them
-between 5.558 and 6.546 ns at ss (mean 6.016) with the port registers within 0.408 ns, and its
-global route's estimates after repair between 5.371 and 6.599 ns with the port registers within
-0.426 ns; extracted, before the ECO, the mean was 5.802 ns and 39 port registers at the west edge
-and in the north-west segment lay 0.50 to 0.81 ns after it, over sign-off's 0.5 ns. The long
-branches to the edges are slower on extracted wires than the estimates on which the tree stage
-balances them, so the tree as it stands does not meet the port-skew limit; no run of this flow has
-passed sign-off.
+Checks on the routing. The global-route stage compares each ruled net with its placement estimate
+and stops if one comes out more than 1.5 times and more than 0.1 pF larger in capacitance (run 27:
+the ``clk_rf`` root went round an SRAM, 0.593 pF against 0.241), and lists every clock net that
+comes out over 1.5 times and 0.03 pF above its estimate (four leaf and gate nets in run 34, up to
+0.28 pF). The router gives clock nets no precedence that this flow can set, so they are not routed
+ahead of the signals; the timing repair takes the skew that detoured leaves leave, and the ECO
+stage buffers a clock pin that extraction finds over the slew limit. Sign-off holds nets with a
+non-default rule to the LEF's spacing, not to the rule's.
+
+The trees as built (run 34, ``runs/run34/``; ``make clock-tree-figures`` on extracted parasitics):
+
+==============================  ==================================  ==================================
+figure                          ``clk_rf``                          ``clk_diag``
+==============================  ==================================  ==================================
+cells                           692 ``clkbuf_16``, 883              13 ``clkbuf_16``, 10 ``clkbuf_8``,
+                                ``clkbuf_8``, 69 ``clkbuf_4``, 3    17 ``clkbuf_4``
+                                smaller, 39 delay cells, 54 gates
+depth from the port             gated 10 to 18, ungated 17 to 19,   3 to 4
+                                SRAM pins 17 to 19
+registers at ss                 5.548 to 6.604 ns, mean 6.002       1.554 to 1.919 ns, mean 1.770
+registers at ff                 2.067 to 2.442 ns, mean 2.227       0.579 to 0.714 ns, mean 0.658
+SRAM clock pins at ss, ff       5.800 to 6.417, 2.178 to 2.382 ns   n/a
+port skew after the tree, ss    +0.330 ns (+0.127 at ff)            -0.233 ns (-0.084 at ff)
+port skew at sign-off           0.466, 0.282, 0.178 ns at ss, tt,   0.216, 0.120, 0.079 ns
+                                ff
+root net, routed                1,107 um, 0.198 pF at ss            1,403 um, 0.183 pF at ss
+==============================  ==================================  ==================================
+
+Clock pin slew at sign-off: 140.5 ps at tt at worst (limit 150, aim 130). The trees' 1,780 cells
+take 17.98 mW at tt on the sustained workload (``scripts/clock_power.py``). Release 1.0's tree (run
+30, extracted) put the registers between 4.370 and 5.853 ns at ss with 1,180 ``clkbuf_16``: the
+present tree spreads them over 1.06 ns against 1.48, but 1.0 ns later on average, which is the
+builder's balancing chain. The ECO of run 34 added 31 clock-sink buffers for slew on gated leaf
+nets, and moved or delayed no register.
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -757,6 +792,10 @@ scan port of chain 15 on ``clk_diag``           16.0 - 2.0 - 0.48 = 13.5 ns
 learning recursion (subtract, shift, add,       one cycle
 saturate)
 ==============================================  ===========================================
+
+Run 34 left at sign-off, at ss: +0.137 ns on the worst output (``piezo_value[6]``, whose register
+arrives 0.466 ns after the mean), +0.164 ns between registers, and at least 2.1 ns on the
+diagnostics ports.
 
 In shift mode both clocks run at 50 ns and the scan ports have 10 ns each way. The reset pins are
 bounded to 5 ns (20 ns in shift mode), and the FIFO crossings to 12.307 ns. Port budgets count from

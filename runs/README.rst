@@ -126,6 +126,12 @@ of each run that decided something is in the file named in the last column.
                  rule on 200       GRT-0232 in    repaired)            route)
                  nets              antenna
                                    round)
+34  455912f      clean clone, 12   full sign-off  +0.137     0.000     +0.004   0         0      818,022    ``run34/``,
+                 threads, alone,   (SIGNOFF                            (ff)                                 ``stage_work.rst``
+                 trunk rule        PASS),
+                 lifted around     release
+                 incremental       1.1
+                 routes
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

@@ -327,25 +327,133 @@ to the edges are slower on extracted wires than the estimates said, and the buil
 made on the estimates. Sign-off's port-skew check cannot pass on this tree without a change at the
 tree stage (see Next).
 
+Run 33
+------
+
+``make signoff NUM_CORES=12`` in a fresh clone of ccfdd41 (``runs/run33/``). ccfdd41 added the trunk
+balance to the tree stage (a clock cell ahead of each branch of the first three branch levels whose
+registers arrive more than 0.08 ns before its latest sibling's, once before and once after the gate
+taps), put the trunk rule also on every net that drives only clock cells and spans 300 um or more
+(200 nets in all), and lifted the rule for global route's repairs, whose incremental route had
+stopped with GRT-0183 (heap underflow in 3D maze routing) with the rule on. The trial runs that led
+there are in ``runs/run33/experiments.txt``: on run 32's databases the west half of the register
+tree came 0.25 ns after the east half on the flow's own estimates, and 0.67 ns once extracted,
+because the detailed router took ``clknet_1_0_0_clk_rf_regs`` 330 um round the band's crowded middle.
+
+The tree stage put the port registers within 0.330 ns of the register mean at ss, with ten trunk
+cells; global route routed the 200 ruled nets with no detour (the ``clk_rf`` root 0.213 pF against
+0.266 estimated) and repaired to setup +0.039 ns and hold +0.259 ns at ss, +0.039 ns at ff. Detailed
+routing's first run ended with no marker after 53 minutes; its first antenna round's incremental
+global route then warned GRT-0273 (the router took the rule off
+``clknet_3_0_0_u_learning.datapath_clk`` to reduce congestion) and stopped with GRT-0232
+(congestion too high). 39f45e5 lifts the rule around every incremental global route of detailed
+routing and the ECO and puts it back on the same nets before the detailed router runs.
+
+Run 34
+------
+
+``make signoff NUM_CORES=12`` in a fresh clone of 455912f with an empty build folder, alone on the
+machine (``runs/run34/``). It repeated run 33 exactly through the tree stage and global route, ran
+detailed routing through (12 passes to no marker, then three antenna rounds of 251, 69 and 137 nets,
+each rerouted to no marker, and no net over the rule at the end; 62 minutes), and ended ``SIGNOFF
+PASS`` in 168 minutes, with the project's checks passing on the final netlist. The release sign-off
+on its build passed with nothing pending. Stage times are in ``runs/run34/stage_times.txt`` and the
+comparison with run 30 in ``runs/run34/before_after.txt``.
+
+===========================================  =================================================
+tree stage, after repair                     registers 6.054 to 6.917 ns at ss (mean 6.390);
+                                             port skew +0.330 ns (``piezo_value[6]``), 0.127 at
+                                             ff; ``clk_diag`` -0.233; worst clock pin slew
+                                             0.221 ns at ss; 15 port registers moved; 77
+                                             clock-sink buffers; 200 nets with the trunk rule
+global route                                 no overflow after 19 iterations, 7.10 m of wire;
+                                             200 ruled nets, none detoured; 4 clock nets
+                                             detoured (up to 0.28 pF); before repair setup
+                                             -1.483 ns (TNS -308), hold +0.142 (ss), +0.001 (ff);
+                                             after setup +0.039, hold +0.259 (ss), +0.039 (ff);
+                                             port skew +0.372; worst clock pin slew 0.317 ns at
+                                             ss; 4,403 diodes in five rounds
+detailed route                               81,072 markers after the first pass, 0 after the
+                                             twelfth; antenna rounds 251, 69 and 137 nets, each
+                                             routed to 0 markers; none left; 5.60 m of wire
+extracted, before the ECO                    setup -0.020 ns (ss), hold -0.009 ns (ff); port
+                                             registers' mean 5.996 ns, two at +0.460 ns
+                                             (``drive_q[14]``, ``piezo_value[6]``), none over 0.5
+ECO (one round, 25 minutes)                  74 cells: 31 clock-sink buffers, 7 electrical
+                                             buffers, 32 hold buffers, 3 resized, 1 moved by
+                                             legalisation; 13 diodes; no register moved or
+                                             delayed
+sign-off                                     setup +0.137 ns (output), +0.164 (registers) at ss;
+                                             hold +0.004 at ff; port skew 0.466 ns at ss; clock
+                                             slew 140.5 ps at tt; DRC and LVS clean
+===========================================  =================================================
+
+Hold at ff ends at +0.004 ns, against release 1.0's +0.050. The path is a scan path,
+``u_averager.last_delay[7]`` to the SCD pin of ``u_averager.g_error[7].sum_q[2]``, whose clock pin the
+ECO had put behind a new clock-sink buffer (``eco_6_1_eco_clock_sink_12``, a ``clkbuf_4``); the
+ECO's hold repair ended at +0.050 ns on its estimates, and routed and extracted the capture clock
+came 46 ps later. A trial on run 34's filled database with the ECO's hold margin at 0.10 ns is
+below.
+
+Attempts by item
+----------------
+
+The issue's items 1 to 5, each attempt with its figures (ss unless named):
+
+* Tree (item 1). (a) The builder's default: ``clkbuf_16`` throughout (run 30, 1,180). (b)
+  ``-sink_clustering_buffer clkbuf_8`` with ``clkbuf_16`` trunk: 645 leaves, 63 clock-sink buffers,
+  mean 5.40 ns on placement (kept). (c) At most 16 sinks within 60 um: 425 leaves, 120 sink buffers,
+  port skew 0.405 ns. (d) ``clkbuf_4`` leaves, 12 sinks within 50 um: not finished. (e) Repeaters
+  every 100 or 200 um: 1.4 to 1.8 ns later, slew 0.40 ns. (f) ``-no_insertion_delay``: mean 4.00 ns
+  but gated branches up to 2.18 ns late, port skew 0.862 ns. (g) An own feed for the west-edge port
+  registers from one or two buffers up: 0.33 to 0.43 ns, no better. (h) Trunk balance with clock
+  cells on the first three branch levels (ccfdd41): the two halves' 0.25 ns on estimates taken out,
+  port skew 0.330 ns after the tree and 0.466 ns at sign-off (run 34, kept). Port registers in edge
+  regions with leaves of their own were not tried.
+* Clock routing (item 2). (a) Rule on all 385 clock-only nets: overflow after 100 iterations (run
+  31). (b) Rule on the 23 to 26 nets within four cells of the ports: routed, but the router detoured a
+  level-1 trunk net (run 32, +0.3 ns for the west half). (c) Rule on 200 nets (also those spanning
+  300 um or more): routed, no trunk detoured; stopped the repair at global route (GRT-0183) and the
+  first antenna round of detailed routing (GRT-0232), because the incremental global route cannot
+  route with the rule on this congested band. (d) The rule lifted around each incremental global
+  route and restored before the detailed router (39f45e5): run 34 routed through with the rule on
+  all 200 nets in detailed routing. Routing clock nets ahead of the signals: incremental reroute of
+  the detoured nets, ``-critical_nets_percentage``, ``-use_cugr`` and ``-resistance_aware`` changed
+  nothing or did worse (``runs/run32/experiments.txt``); not met.
+* High-fanout nets (item 3). (a) Planned trees before the SRAM input registers moved: 1,324 loads
+  over the 0.75 ns aim. (b) Moving far loads to the nearest leaf: worse (2,698). (c) Planning after
+  the move and again on the final places (kept): 123 of 14,180 over 0.75 ns, none over 1.5 ns on
+  placement; one leaf net (``scan_en_buffered942_tree1_232``, 19 loads in three units) still ends at
+  0.44 pF and is buffered by the ECO in runs 32 and 34. Repair distance: 300 um up to the tree, 800
+  um on routed estimates (300 um did not end in 27 minutes at global route).
+* SRAM interface registers (item 4). Read-capture registers fixed within 20 um of their ``dout1``
+  pins from the drivers stage (kept): run 34's largest ``dout1`` load 6.18 fF at ss, none buffered.
+  The address, write-data and mask registers stay at their fan-in with fixed drive-8 drivers at the
+  pins (specification, SRAM address pins): held at the SRAM, the learning engine's read-address
+  path missed by 1.2 ns after placement. The 154 limited pins end at 0.069 ns.
+* Repair margins (item 5). Global route's setup margin 0.15 ns (from run 30's gap on nominal RC,
+  0.74 ns, reduced by the per-corner RC); run 32 measured 0.28 ns of gap (-0.103 to -0.383), run 34
+  0.06 ns (+0.039 at global route to -0.020 extracted before the ECO), so 0.15 ns covers the gap now
+  measured and no post-route repair stage was added. Detailed routing's own antenna rounds leave no
+  net (runs 32 and 34); the final stage has none.
+
+Trial: ECO hold margin
+----------------------
+
+TRIAL_PLACEHOLDER
+
 Next
 ----
 
-* Port registers at the edges: the tree stage's balance on placement estimates does not hold once
-  extracted (west-edge registers +0.39 to +0.42 ns at the tree, +0.5 to +0.8 ns extracted, with the
-  mean 0.2 ns earlier). Next: give the edge port registers leaves of their own on a short, separately
-  balanced feed from the trunk (the issue's "edge regions beside their pins"), aim them early on the
-  estimates by the measured drift, and check the result at global route against extraction.
-* The planned scan-enable tree left one leaf net (``scan_en_buffered942_tree1_232``) at 0.43 pF and
-  1.83 ns of slew at global route; its 19 loads lie in three units (learning engine, diagnostics,
-  link). The planner's grouping has to keep a leaf's loads within the reach that its slew aim
-  allows; the ECO buffered it.
-* Setup on extracted parasitics fell 0.28 ns below the global-route figure (-0.103 to -0.383 ns at
-  ss), more than the 0.15 ns margin; the gap on the scaled RC is now measured once and the margin is
-  to follow it.
-* Clock nets ahead of the signals (item 2) is not met: the router offers no precedence that this
-  flow found. The detours are down to four nets with the new layer adjustments.
-* Insertion delay: 2.25 ns of the tree's 6 ns at ss is the builder's balancing chain; taking it out
-  (``-no_insertion_delay``) needs an earlier feed for the gates, which then hang at the registers'
-  depth.
-* The clean run alone at 12 threads, its record and the before-and-after table against run 30, the
-  hand-off read-back and release 1.1.
+* Hold margin at ff after the ECO (+0.004 ns in run 34): the ECO's hold repair needs room for what
+  its estimates of new clock-sink wires miss (trial above); a clean run with it is needed.
+* Clock-sink slew on gated leaves: the ECO still buffers 31 clock pins that extraction puts over
+  0.22 ns at ss; the tree stage's aim on placement estimates is not enough for leaves that global
+  route detours. A lower aim for gated leaves, or their cluster size, at the tree stage is the next
+  step.
+* Insertion delay: the builder's 2.25 ns balancing chain; an earlier feed for the gates would let it
+  go.
+* The planned scan-enable leaf net with loads in three units; the planner's grouping has to keep a
+  leaf's loads within the reach that its slew aim allows.
+* ECO time: 25 minutes against the aim of 15, mostly its router runs.
+* Clock nets ahead of the signals (item 2) is not met.
