@@ -134,17 +134,19 @@ within about 100 um of met3, or give the block a larger load in its SDC and time
 
 The Liberty views hold the same budgets in another form. An input's setup and hold are given at the
 clock pin, so they include the block's clock insertion delay, which the views also give as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (run 30, rising edge, in ns):
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (run 34, release 1.1, rising edge, in ns; ``make
+integration-figures``):
 
 ============  ======================  ======================  ======================
 clock         ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
 ============  ======================  ======================  ======================
-``clk_rf``    3.803 to 5.485          2.183 to 3.169          1.434 to 2.063
-``clk_diag``  1.056 to 1.661          0.601 to 0.932          0.404 to 0.612
+``clk_rf``    5.000 to 6.050          2.847 to 3.403          1.884 to 2.258
+``clk_diag``  1.012 to 1.377          0.577 to 0.781          0.390 to 0.525
 ============  ======================  ======================  ======================
 
-An input of ``clk_rf`` at ss may therefore change up to 2.2 ns after the clock edge at the pin and
-must hold until about 2.3 ns after it (``link_valid``: setup -2.23 ns, hold +2.32 ns in run 30).
+An input of ``clk_rf`` at ss may therefore change up to 3.2 ns after the clock edge at the pin and
+must hold until about 3.3 ns after it (``link_valid``: setup -3.241 ns, hold +3.327 ns in run 34;
+-2.23 and +2.32 ns in release 1.0, whose tree was about 1 ns earlier).
 The chip tree must deliver
 ``clk_rf`` and ``clk_diag`` to the block's pins that much earlier than to the neighbouring
 registers, which is what a tree builder does when it takes the block's clock pin as a sink with
@@ -161,8 +163,8 @@ Clocks and resets
 ==============  ==========  ========================================  ========================
 clock           period      source                                    pin capacitance (ss)
 ==============  ==========  ========================================  ========================
-``clk_rf``      12.307 ns   chip clock tree, 1.3 GHz / 16             0.262 pF (run 30)
-``clk_diag``    16.0 ns     chip clock tree, asynchronous to clk_rf   0.163 pF (run 30)
+``clk_rf``      12.307 ns   chip clock tree, 1.3 GHz / 16             0.198 pF (run 34)
+``clk_diag``    16.0 ns     chip clock tree, asynchronous to clk_rf   0.183 pF (run 34)
 ==============  ==========  ========================================  ========================
 
 The block builds its own trees. The only crossings between the clocks are inside the block (the
@@ -243,8 +245,9 @@ Standard cells and SRAMs share them.
   and nowhere else. ``scripts/power_sources.tcl`` writes them from the routed database into the
   sign-off configuration.
 
-Run 30's static IR analysis at tt, with ideal supplies at the feed points and 164.5 mW in the block
-from the sustained workload's activity (66.6 mW of it in the SRAMs, 18.9 mW in the clock trees),
+Run 34's static IR analysis at tt (release 1.1), with ideal supplies at the feed points and 161.8 mW
+in the block from the sustained workload's activity (66.6 mW of it in the SRAMs, 17.98 mW in the
+clock trees' cells),
 gives the block's own drop. The whole current enters through ``vccd1`` and leaves through
 ``vssd1``. The chip grid's drop to the strap ends adds
 to it, and the sum must stay within 2.5% of 1.8 V (45 mV):
@@ -252,12 +255,12 @@ to it, and the sum must stay within 2.5% of 1.8 V (45 mV):
 ==========  ================  ================  ===========================  =====================
 rail        block, worst      block, average    left for the chip grid       mean current per feed
 ==========  ================  ================  ===========================  =====================
-``vccd1``   24.6 mV (1.37%)   14.7 mV           20.4 mV (1.13%)              5.1 mA
-``vssd1``   26.5 mV (1.47%)   16.7 mV           18.5 mV (1.03%)              5.7 mA
+``vccd1``   24.4 mV (1.35%)   14.4 mV           20.6 mV (1.14%)              5.0 mA
+``vssd1``   26.3 mV (1.46%)   16.4 mV           18.7 mV (1.04%)              5.6 mA
 ==========  ================  ================  ===========================  =====================
 
 All figures in this table are estimates (see SRAM views below). The largest branch current in the
-block's grid in run 30 was 8.8 mA on ``vccd1`` and 6.8 mA on ``vssd1``.
+block's grid in run 30 was 8.8 mA on ``vccd1`` and 6.8 mA on ``vssd1``; run 34's was not read.
 
 Keep-outs
 ---------
@@ -349,67 +352,62 @@ kit's LEF has none and antenna repair would otherwise leave the nets into the SR
 Clock tree
 ----------
 
-This section describes the trees of release 1.0's hand-off (run 30). The tree stage on main now
-builds the trunk of ``clkbuf_16`` and the leaves of ``clkbuf_8``, gives each SRAM clock pin a
-``clkbuf_4`` of its own, balances the port registers itself and puts double spacing on the root and
-trunk nets (specification, Clock tree); the figures of that tree as routed come with the next clean
-run.
+This section describes the trees of release 1.1's hand-off (run 34). How they are built and why is
+in the specification's clock-tree section.
 
 Both clocks enter on the south edge on met2, at the east end of the south-west pin group (see
-Pins). Each pin net runs north to its tree's roots. In run 30 ``clk_rf`` had two roots, both
-``clkbuf_16``, one for the register tree at (1110.0, 821.4) um and one for the clock gates' branch at
-(1348.7, 470.6) um, and ``clk_diag`` one at (447.1, 620.2) um. Run 30's views give pin capacitances of
-0.262 and 0.163 pF (Clocks and resets).
+Pins). Each pin net runs north to its tree's roots. In run 34 ``clk_rf`` had two roots, both
+``clkbuf_16``, one heading the builder's balancing chain for the register tree at (1104.9, 87.0) um
+and one for the clock gates' branch at (1288.9, 835.0) um, and ``clk_diag`` one at (373.1, 794.2)
+um. The routed port nets are 1,107 um (``clk_rf``, 0.198 pF at ss) and 1,403 um (``clk_diag``,
+0.183 pF); the views give the pin capacitances under Clocks and resets.
 
-The trees use ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``. The stage releases ``clkbuf_16`` and
-``clkinv_16`` from the don't-use list for the tree builder alone and restores the list before any
-repair. The tree builder adds no dummy loads, since those would be drive-16 cells that drive
-nothing, which the cell check refuses. In run 30 the builder took ``clkbuf_16`` throughout (1,173
-of them), and the ``clk_rf`` registers sit 8 to 13 cells from the pin.
+The trees use ``clkbuf_16`` on the root and trunk, ``clkbuf_8`` for the register leaves, ``clkbuf_4``
+for each SRAM clock pin and for clock-sink clusters, smaller buffers and delay cells for balance,
+and the 54 clock gates (``sdlclkp_4``). The stage releases ``clkbuf_16`` and ``clkinv_16`` from the
+don't-use list for the tree builder alone and restores the list before any repair. The tree
+builder adds no dummy loads, since those would be drive-16 cells that drive nothing, which the cell
+check refuses. In run 34 ``clk_rf`` had 692 ``clkbuf_16``, 883 ``clkbuf_8``, 69 ``clkbuf_4``, three
+smaller buffers and 39 delay cells, and its registers sit 10 to 19 cells from the pin.
 
-We balance everything on ``clk_rf`` against the mean arrival of the ungated registers:
+Everything on ``clk_rf`` is balanced in the tree stage, on placement estimates:
 
-* The 14 SRAM clock pins are taken off ``clk_rf`` while the tree is built, because the tree builder
-  would give them a macro tree of their own with its own insertion delay. Afterwards each pin goes
-  on the ungated register leaf whose driver is nearest (20 to 695 um away in run 30, since few
-  registers lie beside an SRAM). The SRAMs are then clocked like the registers around them, which is
-  what the write and read address paths need.
-* The SRAMs' read data leaves ``dout1`` after the falling edge that follows the read and goes
-  straight into registers, so these paths have about half a period for setup and for hold. The
-  capturing registers need no balance against the SRAM beyond a few nanoseconds, and they sit on
-  ordinary leaves, gated or not.
-* The 54 clock gates (``sdlclkp_4``) get a tree of their own from the tree builder, padded with
-  delay buffers, which leaves whole gated branches up to 0.8 ns early or late at ss. After the tree
-  is built, each gate whose branch is off by more than 0.08 ns moves to the tap of the ungated tree
-  within 300 um whose arrival, plus the gate's own branch delay, lands its registers nearest the
-  ungated mean. Buffers that then drive nothing are removed. A gate that is still early gets one
-  delay cell ahead of its clock pin (``clkdlybuf4s15_1``, ``s25_1`` or ``s50_1``, 0.37, 0.50 and
-  0.84 ns at ss). ``reports/cts.txt`` lists each move and each delay cell. In run 30, 28 gates moved
-  and 19 got a delay cell, which left the gated branches' means between 0.166 ns early and 0.270 ns
-  late at ss on placement parasitics.
-* The port registers, whose budgets count from the mean arrival of every register, are brought
-  within 0.5 ns of it by the ECO rounds. A port register over 150 um from its leaf buffer, or over
-  0.45 ns late, moves to a near leaf whose registers lie between 0.3 ns early and 0.4 ns late, and
-  one over 0.3 ns early gets a delay cell ahead of its clock pin. ``reports/6_*_eco.txt`` lists each
-  move and delay cell. Run 30's first round moved three port registers and delayed seven
-  through-bus output registers, and sign-off found the port registers within 0.411 ns of the mean
-  at ss.
-* The ECO rounds also buffer clock pins over 0.22 ns of slew at ss (82 clock buffers on ``clk_rf``
-  and 36 on ``clk_diag`` in run 30), so that sign-off's 0.15 ns limit at tt holds (135.2 ps at most in
-  run 30).
+* The trunk's first three branch levels get clock cells where a branch arrives more than 0.08 ns
+  before its latest sibling (ten in run 34), since the builder's own balance was 0.25 ns apart on the
+  flow's estimates.
+* The clock gates move to taps of the ungated tree, or get delay cells, so that their registers land
+  near the ungated mean.
+* The 14 SRAM clock pins each get a ``clkbuf_4`` beside them, driven from the nearest ungated leaf's
+  driver net, so the SRAMs are clocked like the registers around them, which is what the write and
+  read address paths need. Their read data leaves ``dout1`` after the falling edge that follows the
+  read and goes into a register at the pin, so those paths have about half a period for setup and
+  for hold.
+* The port registers are balanced against the mean arrival of every register on their clock, as
+  sign-off measures: moved to a near leaf or given a delay cell (15 moves in run 34, two of them on
+  ``clk_rf``).
+* Clock pins over 0.22 ns of slew at ss get clock-sink buffers (77 in run 34).
+* The 200 root and trunk nets carry double spacing on met3 and met4 into routing.
 
-Clock arrival on run 30's final database with its extracted parasitics (``make clock-tree-figures``):
+The ECO stage acts only on what extraction leaves over a limit. In run 34 it moved and delayed no
+register and added 31 clock-sink buffers on gated leaf nets that extraction had put over 0.22 ns of
+slew at ss. Sign-off found the port registers within 0.466 ns of the mean at ss (0.282 at tt, 0.178
+at ff) and every clock pin under 140.5 ps of slew at tt.
+
+Clock arrival on run 34's final database with its extracted parasitics (``make clock-tree-figures``):
 
 ==========================  =========  ==================  ==================
 sinks                       count      ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)
 ==========================  =========  ==================  ==================
-ungated registers, mean     4,146      4.980               1.813
-ungated registers, range               4.370 to 5.603      1.605 to 2.025
-gated registers, mean       5,515      5.069               1.816
-gated registers, range                 4.720 to 5.853      1.671 to 2.091
-SRAM clock pins             14         4.643 to 6.052      1.703 to 2.234
-``clk_diag`` registers      102        1.547 to 2.152      0.577 to 0.785
+ungated registers, mean     4,146      6.009               2.245
+ungated registers, range               5.672 to 6.604      2.125 to 2.442
+gated registers, mean       5,515      5.997               2.214
+gated registers, range                 5.548 to 6.504      2.067 to 2.430
+SRAM clock pins             14         5.800 to 6.417      2.178 to 2.382
+``clk_diag`` registers      102        1.554 to 1.919      0.579 to 0.714
 ==========================  =========  ==================  ==================
+
+Release 1.0's tree (run 30) put the registers between 4.370 and 5.853 ns at ss; release 1.1's is
+narrower and about 1 ns later, which the Liberty views' clock-tree arcs carry (Port timing).
 
 Flow
 ----
@@ -452,14 +450,14 @@ target                 database                work
                                                connectivity
 ``placed-timing``      ``reports/``            setup at ss_100C_1v60 in functional mode, by unit
 ``check-floorplan``                            holds the placed block to the plan
-``cts``                ``4_1_cts.odb``         clock trees, SRAM clock pins, gate taps, port
-                                               registers and clock pin slew (see Clock tree), setup
-                                               and hold repair at both corners, the rule on the
-                                               root and trunk nets
+``cts``                ``4_1_cts.odb``         clock trees, trunk balance, gate taps, SRAM clock
+                                               pins, port registers and clock pin slew (see Clock
+                                               tree), setup and hold repair at both corners, the
+                                               rule on the root and trunk nets
 ``global-route``       ``5_1_grt.odb``         global routing on met1 to met4, which stops on any
                                                overflow or a detoured clock trunk, electrical and
                                                timing repair on routed parasitics (0.15 ns setup
-                                               margin), antenna diodes
+                                               margin) with the trunk rule lifted, antenna diodes
 ``detail-route``       ``5_2_route.odb``       detailed routing, up to 20 passes, up to three antenna
                                                rounds
 ``fill``               ``5_3_fill.odb``        fill cells
@@ -478,15 +476,14 @@ target                 database                work
                                                netlist
 =====================  ======================  ======================================================
 
-In run 30 (12 threads, from an empty build folder) synthesis took 2 minutes, the stages from the
-floorplan to detailed placement 16, the tree 10, global routing with its repairs 21, detailed
-routing 65, fill 2, the three ECO rounds with their extractions 33, 26 and 28, the final stage 15,
-and the extraction, views, GDS, hand-off and final timing 15. Sign-off followed (70
-minutes). Run 32, the first run of the new flow to the end (12 threads, beside trial runs up to
-global route), took 3 minutes from synthesis to the SRAM drivers, 16 for placement, 13 for the
-tree, 13 for global route with its repairs, 74 for detailed routing with two antenna rounds, 2 for
-fill, 1 for the extraction, 25 for the ECO (aim: 15), 1 for the final stage and about 10 for the
-extraction, views, GDS, hand-off and final timing (``runs/run32/stage_times.txt``).
+In run 34 (release 1.1; 12 threads, from an empty build folder, alone on the machine) synthesis
+took 1 minute, the stages from the floorplan to the SRAM drivers half a minute, global placement 8,
+stitching and detailed placement 1, the tree stage 20, global routing with its repairs and diodes
+8, detailed routing with three antenna rounds 62, fill 1, the extraction 1, the ECO 25 (aim: 15),
+the final stage 1, the GDS, hand-off files, extraction and views 4.5, the final timing 2.5, and
+sign-off with the project's checks beside it 33: 168 minutes in all
+(``runs/run34/stage_times.txt``). Release 1.0's run 30 took 304 minutes, three ECO rounds of 33, 26
+and 28 minutes among them, on another machine of the same kind.
 
 The don't-use list (``flow/dont_use.txt``, generated with the approved list by
 ``scripts/approved_cells.py``) is applied in every stage. Clock buffers and inverters of drive 12
@@ -513,13 +510,18 @@ their hold buffers at the functional clocks; sign-off's shift mode then finds th
   setup with a 0.15 ns margin, then the antenna diodes (five rounds at a 30% ratio margin).
 * Detailed routing runs up to 20 passes and up to three antenna rounds, at a ratio margin of 10,
   20 and 30%. Fill cells only (no decap) are placed after it.
+* The double-spacing rule on the 200 root and trunk nets is lifted around every incremental global
+  route (global route's repairs, the antenna rounds, the ECO's reroute) and restored on the same
+  nets before the detailed router runs, since OpenROAD's incremental global route stops on this
+  band with it on (GRT-0183, GRT-0232; specification, Clock tree).
 * The ECO stage is one round on the filled, routed database with its extracted parasitics (the
   kit's maximum rules at ss, minimum at ff, each extraction in a session of its own, because
   extraction spoils the database in memory). It acts only on what is over a limit: a port register
   over 0.45 ns from its clock's mean (moved to a leaf within 80 um, or delayed if early), a clock
   pin over 0.22 ns of slew at ss, slew and capacitance over their limits, and setup or hold under
   the margins (setup 0.14 ns: the largest gap seen between the repair's estimate and the extracted
-  result, 88 ps in run 19, plus 0.05 ns). It then legalises only new and resized cells, takes the
+  result, 88 ps in run 19, plus 0.05 ns; hold 0.05 ns, which run 34's routed result missed by 46 ps
+  on one path). It then legalises only new and resized cells, takes the
   wires off every net whose pins changed or moved and off nets that an earlier router window cut on
   a pin (see DRT-1231 below), routes them with up to three antenna rounds, fills again, and reports
   the cells that it added, resized, moved and removed. With nothing over a limit it changes no cell
@@ -535,6 +537,13 @@ run 16, ``u_averager.g_error[6].sum_i[12]`` in run 20). The pin's net carried a 
 earlier router window had cut at its edge, ending on the pin's met1 ear, while every access point of
 the pin lay across that edge. The ECO now finds every net whose routed wire ends on a gcell line inside a pin of its own
 net and routes it again with the nets that it changed (``runs/clean_closure.rst``).
+
+In run 34 global routing left no overflow after 19 iterations, with 7.10 m of wire. Setup at ss read
+-1.483 ns on the routed parasitics before the repair and +0.039 ns after it, and hold at ff +0.039
+ns; the antenna repair placed 4,403 diodes in five rounds. Detailed routing left no marker after 12
+passes, and its three antenna rounds (251, 69 and 137 nets) left none over the rule, so the final
+stage needed no round. Extracted, setup at ss read -0.020 ns and hold at ff -0.009 ns before the
+ECO; the ECO's one round (74 cells) brought them to +0.137 and +0.004 ns at sign-off.
 
 In run 30 global routing left no overflow, at 50.8% usage of met1, 30.3% of met2, 40.7% of met3 and
 8.9% of met4, with 7.17 m of wire. Setup at ss read -2.560 ns on the routed parasitics before the
