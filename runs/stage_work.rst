@@ -440,7 +440,18 @@ The issue's items 1 to 5, each attempt with its figures (ss unless named):
 Trial: ECO hold margin
 ----------------------
 
-TRIAL_PLACEHOLDER
+On a copy of run 34's build from the filled database, the ECO stage alone with its hold margin at
+0.10 ns in place of 0.05 (the gap measured above, 46 ps, plus the 0.05 ns aimed at), then the final
+stage, extraction and the flow's final timing (8 threads, alone but for document work; not
+committed, not signed off). The ECO found 281 hold endpoints under its margin on its estimates
+against 43, added 268 hold buffers against 32 and changed 309 cells against 74 (33 diodes), and took
+33 minutes at 8 threads. The flow's final timing on extracted parasitics read hold +0.074 ns at ff
+(``u_averager.g_error[4].sum_q[0]`` to ``g_error[7].sum_q[0]``; run 34: +0.004), +0.376 ns at ss,
+and setup +0.117 ns at ss (run 34: +0.139 on the same report). It meets the +0.05 ns hold margin, at
+four times the ECO's cells, so it is the kind of every-build work that the ECO should not carry; a
+hold margin at global route that covers the 0.05 ns lost there (+0.039 ns at global route to
+-0.009 extracted) would put those buffers in their own stage. Neither is in the flow, and no clean
+run has tried them.
 
 Next
 ----
