@@ -21,6 +21,18 @@ export BUILD_DIR NUM_CORES ROOT FLOW_HOME PDK_ROOT
 
 all: detail-place placed-timing
 
+# CONTENT STAMPS
+# A stamp changes only when its file's content does, so a touched but unchanged script or
+# constraint file restarts nothing. The variable comes before its first use: make expands a
+# rule's prerequisites as it reads the rule, and synthesis and the SRAM views once had none.
+stamp = $(patsubst %,$(BUILD_DIR)/stamps/%.md5,$(1))
+
+$(BUILD_DIR)/stamps/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+FORCE:
+
 # APPROVED CELLS
 cells: flow/approved_cells.txt flow/dont_use.txt
 
@@ -45,24 +57,14 @@ $(VIEWS) &: $(call stamp,scripts/sram_views.py)
 # anew over a kept build folder restarts nothing.
 synth: $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/synth.v: $(call stamp,$(RTL_FILES) design.json flow/config.mk flow/dont_use.txt constraints/func.sdc) $(VIEWS)
+$(BUILD_DIR)/synth.v: $(call stamp,$(RTL_FILES) design.json flow/config.mk flow/synth_multiplier_adders.tcl \
+		flow/dont_use.txt constraints/func.sdc) $(VIEWS)
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 		BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_CORES) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp
 	$(PYTHON) scripts/check_cells.py $@.tmp
 	mv $@.tmp $@
-
-# CONTENT STAMPS
-# A stamp changes only when its file's content does, so a touched but unchanged script or
-# constraint file restarts nothing.
-stamp = $(patsubst %,$(BUILD_DIR)/stamps/%.md5,$(1))
-
-$(BUILD_DIR)/stamps/%.md5: % FORCE
-	@mkdir -p $(dir $@)
-	@md5sum $< | cmp -s - $@ || md5sum $< > $@
-
-FORCE:
 
 # PHYSICAL STAGES
 # Each stage reads the database of the one before and writes its own, so a change restarts the
@@ -120,7 +122,7 @@ eco: $(BUILD_DIR)/6_1_eco.odb
 final: $(BUILD_DIR)/final.odb
 final-timing: $(BUILD_DIR)/reports/final_timing.txt
 
-$(BUILD_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl) $(BUILD_DIR)/3_3_placed.odb $(BACKEND_COMMON)
+$(BUILD_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl flow/clock_leaves.tcl flow/planned_trees.tcl) $(BUILD_DIR)/3_3_placed.odb $(BACKEND_COMMON)
 $(BUILD_DIR)/5_1_grt.odb: $(call stamp,flow/global_route.tcl) $(BUILD_DIR)/4_1_cts.odb $(BACKEND_COMMON)
 $(BUILD_DIR)/5_2_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD_DIR)/5_1_grt.odb $(BACKEND_COMMON)
 $(BUILD_DIR)/5_3_fill.odb: $(call stamp,flow/fill.tcl) $(BUILD_DIR)/5_2_route.odb $(BACKEND_COMMON)

@@ -23,3 +23,6 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+# The multipliers' carry-save trees alone map to full adders, before flattening; see the script.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_multiplier_adders.tcl
+export MULTIPLIER_ADDER_MAP_FILE = $(PLATFORM_DIR)/cells_adders_hd.v
