@@ -7,10 +7,14 @@ set_corner_rc
 read_constraints $root/constraints/func.sdc 1_synth
 
 # OUTLINE
-# The outline was fixed at RTL freeze: 46% starting utilization of the frozen netlist's cells and
-# SRAMs on a 2:1 core, long axis east-west. Later netlists keep it, so the chip's plan stays put.
-set core_width 3337.30
-set core_height 1670.08
+# 46% starting utilization of release 1.2's netlist (cells and SRAMs) on a 2:1 core, long axis
+# east-west, on the site and row grid. The outline is fixed per release, so a later netlist of the
+# same release keeps the chip's plan. Of the row counts near 46%, 609 puts the north row's top edge
+# 5.6 um above a boundary of the 6.9 um global-route cells, as release 1.1's outline put it 5.4 um
+# above one. With 610 rows (3318.44 x 1659.20 um, 45.99%) it lay 1.4 um above one, the cells along
+# it kept no met2 capacity, and global routing ended with 49 overflows there.
+set core_width 3312.92
+set core_height 1656.48
 set cell_area 0.0
 set sram_area 0.0
 set sram_count 0

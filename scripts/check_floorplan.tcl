@@ -38,10 +38,10 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 set start [expr {([dict get $settings standard_cell_area_um2] + [dict get $settings sram_area_um2]) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0)) * 100.0}]
 set outline [list [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $die_x1 $die_y1]
-if {[lmap value $outline {format %.2f $value}] ne {3337.30 1670.08 3356.62 1691.84}} {
-    fail [format "outline core %.2f x %.2f um, die %.2f x %.2f um differs from the frozen one" {*}$outline]
+if {[lmap value $outline {format %.2f $value}] ne {3312.92 1656.48 3332.24 1678.24}} {
+    fail [format "outline core %.2f x %.2f um, die %.2f x %.2f um differs from the release outline" {*}$outline]
 } else {
-    pass [format "outline core %.2f x %.2f um, die %.2f x %.2f um as frozen" {*}$outline]
+    pass [format "outline core %.2f x %.2f um, die %.2f x %.2f um as released" {*}$outline]
 }
 if {abs($start - 46.0) > 2.0} {
     fail [format "starting utilization %.2f%% is over 2 points from the frozen 46%%" $start]
