@@ -23,7 +23,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     set ruled [lift_trunk_rule]
     global_route -start_incremental
     repair_antennas_held $diode_cell -iterations 3 -ratio_margin [expr {10 * $round}]
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $build/reports/5_2_antenna${round}_congestion.rpt
     restore_trunk_rule $ruled
     detailed_route {*}$route_args
 }

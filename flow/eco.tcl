@@ -372,7 +372,7 @@ if {$rerouted || $unrouted || $left_by_routing || [check_antennas]} {
         set ruled [lift_trunk_rule]
         global_route -start_incremental
         repair_antennas_held $diode_cell -iterations 3 -ratio_margin [expr {10 * $round}]
-        global_route -end_incremental
+        global_route -end_incremental -congestion_report_file $build/reports/${to}_antenna${round}_congestion.rpt
         restore_trunk_rule $ruled
         detailed_route {*}$route_args
     }
