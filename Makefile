@@ -17,7 +17,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/cavity_feedforward/base
 export BUILD_DIR NUM_CORES ROOT FLOW_HOME PDK_ROOT
 
 .PHONY: FORCE all cells check-cells views synth floorplan macros pins taps pdn drivers scan place scan-stitch detail-place placed-timing check-floorplan clean-flow \
-	cts global-route detail-route fill eco final final-timing gds handoff signoff power-sources
+	cts global-route detail-route fill eco final final-timing gds handoff signoff power-sources cell-classes power-by-unit
 
 all: detail-place placed-timing
 
@@ -328,6 +328,24 @@ integration-figures: $(HANDOFF)
 # Every stage from synthesis up, then sign-off and, beside it, the project's own checks on the final
 # netlist: the scan shift simulation, the four-state simulation, the reset-domain check and the
 # approved cells. Any of them failing fails the target.
+
+# Power by unit: sign-off's instance power table, each instance under the unit of its cone
+# (scripts/cell_units.tcl on the final database).
+power-by-unit: $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	UNITS_DB=$< UNITS_OUT=$(BUILD_DIR)/reports/cell_units.tsv $(OPENROAD) scripts/cell_units.tcl \
+		> $(BUILD_DIR)/logs/cell_units.log 2>&1
+	$(PYTHON) scripts/power_by_unit.py $(BUILD_DIR)/signoff/power/instances.tsv \
+		$(BUILD_DIR)/reports/cell_units.tsv | tee $(BUILD_DIR)/reports/power_by_unit.txt
+
+# Cells and area by class (synthesized logic, scan conversion, clock tree, repairs, hold cells,
+# SRAM pin drivers, diodes, taps, ties) of the final database.
+cell-classes: $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	CLASSES_DB=$< $(OPENROAD) scripts/cell_classes.tcl 2>&1 | tee $(BUILD_DIR)/logs/cell_classes.log | \
+		sed -n '/^class /,$$p' > $(BUILD_DIR)/reports/cell_classes.txt
+	grep -q '^instances ' $(BUILD_DIR)/reports/cell_classes.txt
+	cat $(BUILD_DIR)/reports/cell_classes.txt
 
 # The IR analysis feeds each rail at the ends of its met5 straps, whose places follow the outline:
 # power-sources writes them into the sign-off configuration, and sign-off first checks that they

@@ -146,7 +146,8 @@ foreach net [[block] getNets] {
 }
 set length_file [file join $build reports clock_trunk_lengths.csv]
 file delete $length_file
-report_wire_length -net $trunk_nets -detailed_route -file $length_file
+# Names with escaped brackets match nothing as given, and their bare form finds them.
+report_wire_length -net [lmap name $trunk_nets { string map {"\\" ""} $name }] -detailed_route -file $length_file
 set lengths [dict create]
 set handle [open $length_file]
 foreach line [split [read $handle] "\n"] {
@@ -170,3 +171,18 @@ foreach net [[block] getNets] {
 }
 puts "clock trunk nets $trunks"
 
+
+# GATE ENABLES
+# The worst setup slack at ss and hold slack at ff into the enable pins of the clock gates and their
+# clones, which the tree stage's enable trees drive.
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ *sdlclkp*"] -filter "direction == input"]
+set enable_pins [lsearch -all -inline -glob [lmap pin $enable_pins { get_full_name $pin }] */GATE]
+if {![llength $enable_pins]} { error "no clock gate enable pin found" }
+foreach {corner side} {ss max ff min} {
+    set path [lindex [find_timing_paths -to [get_pins $enable_pins] -path_delay $side -corner $corner \
+        -group_path_count 1] 0]
+    if {$path eq ""} { error "no timed path into a clock gate enable at $corner" }
+    puts [format "clock gate enables %d worst %s slack at %s %+.3f ns at %s" [llength $enable_pins] \
+        [expr {$side eq "max" ? "setup" : "hold"}] $corner [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
