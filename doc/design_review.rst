@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was checked against the requirements with concrete cases, first before design work (R1 to
-R7) and again once the RTL stood (R8 to R11). Each fault is fixed in the specification, and each has
-a test or a run that covers it.
+R7), again once the RTL stood (R8 to R11), and once more for release 1.2's clock power and area
+recovery (R12 to R15). Each fault is fixed in the specification, and each has a test or a run that
+covers it.
 
 =====  ===================================================  ========  ==================================================  ===========================================  ==========
 row    failing case                                         severity  fix                                                 covered by                                   result
@@ -61,15 +62,31 @@ R11    Detuning estimated at almost no probe power entered  medium    Estimates 
        the piezo table: a bin with no valid estimate                  the averages. A bin without any estimate now holds  MIN_POWER, and a saturated detuning
        averaged to 0 and moved the recursion.                         the mark ``0x8000``, and learning then leaves the   average)
                                                                       piezo bin and ``y_P`` unchanged.
+R12    A gate clone cannot drive 30 registers within 100   high      Leaves sized by load, pins and wire together:       tree-stage report (worst leaf load against   see below
+       um: about 104 fF, where ``sdlclkp_4`` gives 0.31               35 fF on a gate or clone, 67 fF on a ``clkbuf_8``   its limit, clock pin slew at ss); sign-off
+       ns of slew at tt and 0.49 ns at ss.                            (0.20 ns at ss), measured on placement parasitics   clock slew at tt
+                                                                      and halved where over.
+R13    With clones and registers as sinks, the builder     high      The tree stage builds the leaf level; the builder   tree-stage report (arrival and depth by      see below
+       hangs each clone under a leaf buffer, so gated                 runs once, with no insertion delay, on the          sink group, cells on the root)
+       registers sit a clone deeper: it balances with a               ungated leaves, the gates and clones and the SRAM
+       chain again, or the mean moves 0.38 ns and the                 leaves.
+       spread reaches 1.45 ns.
+R14    The power limit disagreed with the tree limit:      medium    Total power at most 156 mW (aim 150), clock trees   sign-off power on the sustained workload,    see below
+       161.9 - 17.98 + 12 = 155.9 mW, over the 150 mW                 at most 12 mW (aim 9), as goals of the sign-off     clock-tree power from its instances
+       first planned.                                                 configuration.
+R15    The multiplier map lowers the cell area, so on the  low       The core keeps 46% at 2:1 on the release's own      floorplan check (utilization, aspect), die   see below
+       frozen core starting utilization falls to about                netlist and the outline shrinks with the area.      area in the sign-off record
+       45.3%.
 =====  ===================================================  ========  ==================================================  ===========================================  ==========
 
 Results
 -------
 
-Every row passed again in run 30 of the run table, ``make signoff`` in a fresh clone of c8e123c:
+Rows R1 to R11 passed again in run 30 of the run table, ``make signoff`` in a fresh clone of c8e123c:
 sign-off's bench ran its twelve cases on the RTL (16 of 16 items), and its gate-level, crossings,
 routing and LVS checks ran on the routed design. The rows name where each result was first shown
-and give run 30's figures where they differ.
+and give run 30's figures where they differ. In run 36 (release 1.2) sign-off's bench, crossings, routing and LVS checks passed again
+(16 of 16, 8 of 8, 5 of 5 and 10 of 10 items). Rows R12 to R15 give run 36's figures.
 
 =====  ===========================================================================================
 row    result and the run that gave it
@@ -127,4 +144,19 @@ R10    Pass on the RTL: ``short_pulses`` keeps bins 125 to 127 unchanged with le
        window; the wrapped guard already fails on a 2,500-word pulse with lead 127. Same run.
 R11    Pass on the RTL: ``tables`` keeps the piezo words of the marked bins, lets the drive learn,
        and carries ``y_P`` over a marked bin; a saturated detuning average reads -32,767. Same run.
+R12    Run 36 (``make signoff`` in a fresh clone of 7aae964): the tree stage's worst leaf load is
+       34.9 fF against 35 (a clone) on placement estimates, after its measured pass halved 5 leaves
+       and 45 clones; the worst clock pin at ss reads 0.210 ns after the tree and 0.218 ns on the
+       final database's extracted parasitics against the 0.22 ns aim; sign-off's clock slew is
+       130.4 ps at tt (limit 150). Pass.
+R13    Run 36: depth 9 for every gated register, 7 to 9 for ungated ones and 7 to 8 for the SRAM
+       pins; one cell on the ``clk_rf`` root (``clkbuf_0_clk_rf``) and no balancing chain. Gated
+       registers arrive 0.30 ns after ungated ones on average at ss (4.528 against 4.225 ns,
+       extracted), and the spread is 1.419 ns, so the fix removed the chain but not the spread that
+       the review foresaw (release target 0.9 ns: missed).
+R14    Run 36: total power 156.63 mW at tt (goal 156, aim 150) and clock-tree power 17.90 mW (goal
+       12, aim 9), both over and on the open list. The goals are in the sign-off configuration and
+       sign-off judged them.
+R15    Run 36: starting utilization 46.15% on a 2:1 core of 3312.92 x 1656.48 um (the floorplan
+       check passes), die 5,592,298 um2 against the 5,679,000 um2 ceiling. Pass.
 =====  ===========================================================================================

@@ -1,17 +1,17 @@
 Cavity feedforward: chip integration notes
 ==========================================
 
-``cavity_feedforward`` is a flat hard block of 3356.62 x 1691.84 um on sky130A, with seven
+``cavity_feedforward`` is a flat hard block of 3332.24 x 1678.24 um on sky130A, with seven
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Signals use met1 to met4 only. met5 carries the
 block's supply straps, which join the chip grid at the west and east die edges. These notes give
 what the chip top must provide and what it may assume, the views that it receives, and the flow
 stages that build the block. The physical plan itself is derived in *Cavity estimation and adaptive
 feedforward: specification* (Physical plan).
 
-Figures marked "run 30" come from run 30 (``make signoff`` in a fresh clone of c8e123c, which
-passed), read from its views by ``make integration-figures``, ``make clock-tree-figures`` and
-``make handoff-readback`` and from its sign-off reports. They move with every rebuild and are to be
-read again from the next one.
+Each figure names the run that gave it. Most come from run 36 (release 1.2: ``make signoff`` in a
+fresh clone of 7aae964), read from its views by ``make integration-figures``, ``make
+clock-tree-figures`` and ``make handoff-readback`` and from its sign-off reports; older ones name run
+30 or 35. They move with every rebuild and are to be read again from the next one.
 
 Hand-off views
 --------------
@@ -56,33 +56,33 @@ maximum, nominal and minimum interconnect rules respectively.
   SPEF and the shift SDC.
 
 ``make handoff-readback`` reads the views back as chip integration would and is described in
-*Hand-off views: read-back*. On run 30 the LEF and GDS pins agree in name, layer and position, the
+*Hand-off views: read-back*. On run 36 the LEF and GDS pins agree in name, layer and position, the
 LEF and the three Liberty views agree on every pin name and direction, and a chip top built on the
 LEF and Liberty times every port within 0.010 ns of the flat block at each corner (largest
-difference +0.0076 ns at ss, on ``trip[6]``).
+difference 0.0074 ns at ss, on ``trip[5]``).
 
 Pins
 ----
 
 Signal pins are 1.0 um deep from the die edge, 0.30 um wide on met3 and 0.14 um wide on met2. Each
-group is spread evenly over its span on whole tracks. Positions are pin centres in run 30, in um
+group is spread evenly over its span on whole tracks. Positions are pin centres in run 36, in um
 from the block's origin (south-west corner).
 
 =====  =====  ====================================  ======  =====================  ==========
 edge   layer  pins                                  count   span                   pitch
 =====  =====  ====================================  ======  =====================  ==========
 west   met3   ``link_*``                            101     y 35.70 to 443.70      4.08
-west   met3   ``dac_in_valid``, ``dac_in_data``     257     y 585.14 to 1107.38    2.04
-west   met3   ``drive_*``                           36      y 1250.86 to 1655.46   11.56
-east   met3   ``dac_out_valid``, ``dac_out_data``   257     y 585.14 to 1107.38    2.04
-north  met2   ``piezo_*``                           20      x 19.09 to 89.01       3.68
-north  met2   ``trip[7:0]``                         8       x 92.69 to 118.45      3.68
-north  met2   ``diag_*``                            67      x 122.13 to 365.01     3.68
-south  met2   ``scan_en``, ``test_mode``            2       x 31.51, 58.65         27.14
-south  met2   ``scan_in[15:0]``                     16      x 85.79 to 492.89      27.14
-south  met2   ``scan_out[15:0]``                    16      x 520.03 to 927.13     27.14
-south  met2   ``rst_diag_n``, ``clk_diag``,         4       x 954.27, 981.41,      27.14
-              ``rst_rf_n``, ``clk_rf``                      1008.55, 1035.69
+west   met3   ``dac_in_valid``, ``dac_in_data``     257     y 578.34 to 1100.58    2.04
+west   met3   ``drive_*``                           36      y 1237.26 to 1641.86   11.56
+east   met3   ``dac_out_valid``, ``dac_out_data``   257     y 578.34 to 1100.58    2.04
+north  met2   ``piezo_*``                           20      x 28.29 to 89.47       3.22
+north  met2   ``trip[7:0]``                         8       x 92.69 to 115.23      3.22
+north  met2   ``diag_*``                            67      x 118.45 to 330.97     3.22
+south  met2   ``scan_en``, ``test_mode``            2       x 36.11, 62.33         26.22
+south  met2   ``scan_in[15:0]``                     16      x 88.55 to 481.85      26.22
+south  met2   ``scan_out[15:0]``                    16      x 508.07 to 901.37     26.22
+south  met2   ``rst_diag_n``, ``clk_diag``,         4       x 927.59, 953.81,      26.22
+              ``rst_rf_n``, ``clk_rf``                      980.03, 1006.25
 =====  =====  ====================================  ======  =====================  ==========
 
 The through-bus is in bit order, valid first, then data bits 0 to 255 from south to north, three
@@ -134,19 +134,19 @@ within about 100 um of met3, or give the block a larger load in its SDC and time
 
 The Liberty views hold the same budgets in another form. An input's setup and hold are given at the
 clock pin, so they include the block's clock insertion delay, which the views also give as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (run 35, release 1.1, rising edge, in ns; ``make
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (run 36, release 1.2, rising edge, in ns; ``make
 integration-figures``):
 
 ============  ======================  ======================  ======================
 clock         ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
 ============  ======================  ======================  ======================
-``clk_rf``    4.944 to 6.010          2.811 to 3.376          1.861 to 2.241
-``clk_diag``  1.009 to 1.382          0.575 to 0.784          0.389 to 0.526
+``clk_rf``    2.763 to 4.181          1.580 to 2.339          1.052 to 1.533
+``clk_diag``  1.004 to 1.500          0.577 to 0.847          0.392 to 0.565
 ============  ======================  ======================  ======================
 
-An input of ``clk_rf`` at ss may therefore change up to 3.1 ns after the clock edge at the pin and
-must hold until about 3.2 ns after it (``link_valid``: setup -3.146 ns, hold +3.232 ns in run 35;
--2.23 and +2.32 ns in release 1.0, whose tree was about 1 ns earlier).
+An input of ``clk_rf`` at ss may therefore change up to 1.7 ns after the clock edge at the pin and
+must hold until about 1.8 ns after it (``link_valid``: setup -1.727 ns, hold +1.811 ns in run 36;
+-3.146 and +3.232 ns in release 1.1, whose tree was about 1.6 ns later).
 The chip tree must deliver
 ``clk_rf`` and ``clk_diag`` to the block's pins that much earlier than to the neighbouring
 registers, which is what a tree builder does when it takes the block's clock pin as a sink with
@@ -163,8 +163,8 @@ Clocks and resets
 ==============  ==========  ========================================  ========================
 clock           period      source                                    pin capacitance (ss)
 ==============  ==========  ========================================  ========================
-``clk_rf``      12.307 ns   chip clock tree, 1.3 GHz / 16             0.193 pF (run 35)
-``clk_diag``    16.0 ns     chip clock tree, asynchronous to clk_rf   0.183 pF (run 35)
+``clk_rf``      12.307 ns   chip clock tree, 1.3 GHz / 16             0.253 pF (run 36)
+``clk_diag``    16.0 ns     chip clock tree, asynchronous to clk_rf   0.145 pF (run 36)
 ==============  ==========  ========================================  ========================
 
 The block builds its own trees. The only crossings between the clocks are inside the block (the
@@ -241,12 +241,12 @@ Standard cells and SRAMs share them.
 * met4 straps (1.6 um every 55.2 um) and the met1 rails stay inside the block. The SRAM rings are on
   met4 and reach met5 through vias where the straps cross them.
 * The chip grid must feed every strap at both ends. The IR analysis feeds each rail at exactly these
-  points, 1.5 um in from the edge (x = 1.50 and 3355.12 um), 18 for ``vccd1`` and 16 for ``vssd1``,
+  points, 1.5 um in from the edge (x = 1.50 and 3330.74 um), 18 for ``vccd1`` and 16 for ``vssd1``,
   and nowhere else. ``scripts/power_sources.tcl`` writes them from the routed database into the
   sign-off configuration.
 
-Run 34's static IR analysis at tt (release 1.1), with ideal supplies at the feed points and 161.8 mW
-in the block from the sustained workload's activity (66.6 mW of it in the SRAMs, 17.98 mW in the
+Run 36's static IR analysis at tt (release 1.2), with ideal supplies at the feed points and 156.6 mW
+in the block from the sustained workload's activity (66.6 mW of it in the SRAMs, 17.90 mW in the
 clock trees' cells),
 gives the block's own drop. The whole current enters through ``vccd1`` and leaves through
 ``vssd1``. The chip grid's drop to the strap ends adds
@@ -255,12 +255,12 @@ to it, and the sum must stay within 2.5% of 1.8 V (45 mV):
 ==========  ================  ================  ===========================  =====================
 rail        block, worst      block, average    left for the chip grid       mean current per feed
 ==========  ================  ================  ===========================  =====================
-``vccd1``   24.4 mV (1.35%)   14.4 mV           20.6 mV (1.14%)              5.0 mA
-``vssd1``   26.3 mV (1.46%)   16.4 mV           18.7 mV (1.04%)              5.6 mA
+``vccd1``   23.4 mV (1.30%)   14.0 mV           21.6 mV (1.20%)              4.8 mA
+``vssd1``   24.8 mV (1.38%)   15.2 mV           20.2 mV (1.12%)              5.4 mA
 ==========  ================  ================  ===========================  =====================
 
 All figures in this table are estimates (see SRAM views below). The largest branch current in the
-block's grid in run 30 was 8.8 mA on ``vccd1`` and 6.8 mA on ``vssd1``; runs 34 and 35's were not read.
+block's grid in run 30 was 8.8 mA on ``vccd1`` and 6.8 mA on ``vssd1``; runs 34 to 36's were not read.
 
 Keep-outs
 ---------
@@ -280,8 +280,8 @@ Antennas and fill
 
 Run 30's sign-off found no antenna violation inside the block, with the flow's diodes in place. The
 LEF gives, for each signal pin, the gate area and the diffusion area (drivers and diodes) on the
-pin's net inside the block, in run 30 at most 1.704 um2 of gate (``clk_rf``) and 1.782 um2 of
-diffusion. It
+pin's net inside the block, in run 36 at most 0.852 um2 of gate (run 30: 1.704 um2 on ``clk_rf``, and
+1.782 um2 of diffusion). It
 gives no metal area, so the chip's antenna check sees only the chip's side of each port net. The
 chip must run its own antenna check on the nets to the block's pins with these areas and add
 diodes on its side where needed.
@@ -352,62 +352,58 @@ kit's LEF has none and antenna repair would otherwise leave the nets into the SR
 Clock tree
 ----------
 
-This section describes the trees of release 1.1's hand-off (run 35). How they are built and why is
+This section describes the trees of release 1.2's hand-off (run 36). How they are built and why is
 in the specification's clock-tree section.
 
 Both clocks enter on the south edge on met2, at the east end of the south-west pin group (see
-Pins). Each pin net runs north to its tree's roots. In run 35 ``clk_rf`` had two roots, both
-``clkbuf_16``, one heading the builder's balancing chain for the register tree at (1104.9, 87.0) um
-and one for the clock gates' branch at (1288.9, 835.0) um, and ``clk_diag`` one at (373.1, 794.2)
-um. The routed port nets are 1,109 um (``clk_rf``, 0.193 pF at ss) and 1,404 um (``clk_diag``,
-0.183 pF); the views give the pin capacitances under Clocks and resets.
+Pins). Each pin net runs north to its tree's one root, a ``clkbuf_16``: ``clk_rf``'s at (1671.6,
+840.5) um and ``clk_diag``'s at (365.2, 625.6) um. The routed port nets are 1,507 um (``clk_rf``,
+0.253 pF at ss) and 1,216 um (``clk_diag``, 0.145 pF); the views give the pin capacitances under
+Clocks and resets.
 
-The trees use ``clkbuf_16`` on the root and trunk, ``clkbuf_8`` for the register leaves, ``clkbuf_4``
-for each SRAM clock pin and for clock-sink clusters, smaller buffers and delay cells for balance,
-and the 54 clock gates (``sdlclkp_4``). The stage releases ``clkbuf_16`` and ``clkinv_16`` from the
-don't-use list for the tree builder alone and restores the list before any repair. The tree
-builder adds no dummy loads, since those would be drive-16 cells that drive nothing, which the cell
-check refuses. In run 35 ``clk_rf`` had 692 ``clkbuf_16``, 884 ``clkbuf_8``, 67 ``clkbuf_4``, three
-smaller buffers and 39 delay cells, and its registers sit 10 to 19 cells from the pin.
+``clk_rf`` has a leaf level that the tree stage builds: 1,358 ``clkbuf_8`` leaves, each under 67 fF
+on placement estimates, over the registers of each clock gate and over the ungated ones, with the
+port registers on leaves of their own at their edge; the 54 clock gates (``sdlclkp_4``) and 559
+clones of them over the gated leaves, each under 35 fF, each clone on its gate's clock, enable and
+test-enable nets; and a ``clkbuf_4`` beside each of the 14 SRAM clock pins. One tree from the port,
+``clkbuf_16`` on the root and trunk and ``clkbuf_8`` for its clusters, drives the ungated leaves,
+the gates and clones and the SRAM buffers, with no balancing chain. Gated registers sit 9 cells from
+the pin, ungated ones 7 to 9. The stage releases ``clkbuf_16`` and ``clkinv_16`` from the don't-use
+list for the tree builder alone and restores the list before any repair; the builder adds no dummy
+loads, since those would be drive-16 cells that drive nothing, which the cell check refuses.
 
-Everything on ``clk_rf`` is balanced in the tree stage, on placement estimates:
+The enable of each gate with clones reaches the gate and its clones through ``buf_4`` cells on
+dont-touch nets, grouped by place in sixes (128 buffers in run 36). Its paths are timed as data paths
+into the gates' setup and hold checks: in run 36 +0.269 ns of setup slack at ss and +0.671 ns of
+hold slack at ff at worst.
 
-* The trunk's first three branch levels get clock cells where a branch arrives more than 0.08 ns
-  before its latest sibling (ten in runs 34 and 35), since the builder's own balance was 0.25 ns apart on the
-  flow's estimates.
-* The clock gates move to taps of the ungated tree, or get delay cells, so that their registers land
-  near the ungated mean.
-* The 14 SRAM clock pins each get a ``clkbuf_4`` beside them, driven from the nearest ungated leaf's
-  driver net, so the SRAMs are clocked like the registers around them, which is what the write and
-  read address paths need. Their read data leaves ``dout1`` after the falling edge that follows the
-  read and goes into a register at the pin, so those paths have about half a period for setup and
-  for hold.
-* The port registers are balanced against the mean arrival of every register on their clock, as
-  sign-off measures: moved to a near leaf or given a delay cell (15 moves in runs 34 and 35, two of them on
-  ``clk_rf``).
-* Clock pins over 0.22 ns of slew at ss get clock-sink buffers (77 in runs 34 and 35).
-* The 200 root and trunk nets carry double spacing on met3 and met4 into routing.
+Port registers are balanced against the mean arrival of every register on their clock, as sign-off
+measures: a late leaf of port registers moves to an earlier tap (one in run 36), and a port register
+far from the mean moves to a near leaf or gets a delay cell (36 moves and 40 delay cells on
+``clk_rf`` in run 36). Clock pins over 0.22 ns of slew at ss get clock-sink buffers (40), and the 78
+root and trunk nets carry double spacing on met3 and met4 into routing.
 
-The ECO stage acts only on what extraction leaves over a limit. In run 35 it moved and delayed no
-register and added 30 clock-sink buffers on gated leaf nets that extraction had put over 0.22 ns of
-slew at ss. Sign-off found the port registers within 0.484 ns of the mean at ss (0.291 at tt, 0.184
-at ff) and every clock pin under 140.8 ps of slew at tt.
+The ECO stage acts only on what extraction leaves over a limit. In run 36 it moved and delayed no
+register and added 6 clock-sink buffers, all on one ``clk_diag`` leaf net. Sign-off found the port
+registers within 0.346 ns of the mean at ss (0.163 at tt, 0.098 at ff) and every clock pin under
+130.4 ps of slew at tt.
 
-Clock arrival on run 35's final database with its extracted parasitics (``make clock-tree-figures``):
+Clock arrival on run 36's final database with its extracted parasitics (``make clock-tree-figures``):
 
 ==========================  =========  ==================  ==================
 sinks                       count      ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)
 ==========================  =========  ==================  ==================
-ungated registers, mean     4,146      5.999               2.241
-ungated registers, range               5.662 to 6.588      2.121 to 2.437
-gated registers, mean       5,515      5.977               2.206
-gated registers, range                 5.516 to 6.461      2.057 to 2.413
-SRAM clock pins             14         5.792 to 6.419      2.175 to 2.383
-``clk_diag`` registers      102        1.550 to 1.923      0.578 to 0.715
+ungated registers, mean     4,146      4.225               1.560
+ungated registers, range               3.477 to 4.630      1.295 to 1.701
+gated registers, mean       5,515      4.528               1.646
+gated registers, range                 4.186 to 4.896      1.538 to 1.775
+SRAM clock pins             14         3.533 to 4.314      1.315 to 1.579
+``clk_diag`` registers      102        1.447 to 1.942      0.551 to 0.725
 ==========================  =========  ==================  ==================
 
-Release 1.0's tree (run 30) put the registers between 4.370 and 5.853 ns at ss; release 1.1's is
-narrower and about 1 ns later, which the Liberty views' clock-tree arcs carry (Port timing).
+Release 1.1's tree (run 35) put the registers between 5.516 and 6.588 ns at ss; release 1.2's is
+1.6 ns earlier on average and 0.35 ns wider, which the Liberty views' clock-tree arcs carry (Port
+timing).
 
 Flow
 ----
@@ -423,10 +419,11 @@ build at the same count repeats the databases byte for byte).
 =====================  ======================  ======================================================
 target                 database                work
 =====================  ======================  ======================================================
-``synth``              ``synth.v``             ORFS synthesis, flat, approved cells only, checked by
-                                               ``scripts/check_cells.py``
-``floorplan``          ``2_1_floorplan.odb``   the outline fixed at RTL freeze (core 3337.30 x
-                                               1670.08 um), tracks, tie cells
+``synth``              ``synth.v``             ORFS synthesis, flat, approved cells only, the
+                                               multipliers' carry-save trees mapped to ``fa_1``
+                                               first, checked by ``scripts/check_cells.py``
+``floorplan``          ``2_1_floorplan.odb``   release 1.2's outline (core 3312.92 x 1656.48 um),
+                                               tracks, tie cells
 ``macros``             ``2_2_macros.odb``      SRAM rows by instance name, channel blockages
 ``pins``               ``2_3_pins.odb``        every port by script
 ``taps``               ``2_4_taps.odb``        rows cut around the SRAMs, tap cells every 14 um
@@ -450,10 +447,11 @@ target                 database                work
                                                connectivity
 ``placed-timing``      ``reports/``            setup at ss_100C_1v60 in functional mode, by unit
 ``check-floorplan``                            holds the placed block to the plan
-``cts``                ``4_1_cts.odb``         clock trees, trunk balance, gate taps, SRAM clock
-                                               pins, port registers and clock pin slew (see Clock
-                                               tree), setup and hold repair at both corners, the
-                                               rule on the root and trunk nets
+``cts``                ``4_1_cts.odb``         SRAM clock leaves, register leaves, gate clones and
+                                               enable trees, one tree over them, port leaves and
+                                               registers and clock pin slew (see Clock tree), setup
+                                               and hold repair at both corners, the rule on the
+                                               root and trunk nets
 ``global-route``       ``5_1_grt.odb``         global routing on met1 to met4, which stops on any
                                                overflow or a detoured clock trunk, electrical and
                                                timing repair on routed parasitics (0.15 ns setup
@@ -476,15 +474,15 @@ target                 database                work
                                                netlist
 =====================  ======================  ======================================================
 
-In run 35 (release 1.1; 12 threads, from an empty build folder, alone on the machine) synthesis
-took 1.3 minutes, the stages from the floorplan to the SRAM drivers half a minute, global placement
-9, stitching and detailed placement 1, the tree stage 20, global routing with its repairs and diodes
-9, detailed routing with three antenna rounds 50, fill 1, the extraction 1, the ECO 13 (aim: 15),
+In run 36 (release 1.2; 12 threads, from an empty build folder, alone on the machine) synthesis
+took 1.0 minute, the stages from the floorplan to the SRAM drivers half a minute, global placement
+11, stitching and detailed placement 1, the tree stage 4, global routing with its repairs and diodes
+15, detailed routing with two antenna rounds 53, fill 1, the extraction 1, the ECO 12 (aim: 15),
 the final stage 1, the GDS, hand-off files, extraction and views 5, the final timing 2, and
-sign-off with the project's checks beside it 31: 144 minutes in all
-(``runs/run35/stage_times.txt``). Run 34 took 168 minutes (ECO 25, detailed routing 62), and release
-1.0's run 30 took 304 minutes, three ECO rounds of 33, 26 and 28 minutes among them, on another
-machine of the same kind.
+sign-off with the project's checks beside it 33: 139 minutes in all
+(``runs/run36/stage_times.txt``). Run 35 (release 1.1) took 144 minutes, its tree stage 20 and its
+global routing 9, and release 1.0's run 30 took 304 minutes, three ECO rounds of 33, 26 and 28
+minutes among them, on another machine of the same kind.
 
 The don't-use list (``flow/dont_use.txt``, generated with the approved list by
 ``scripts/approved_cells.py``) is applied in every stage. Clock buffers and inverters of drive 12
@@ -515,7 +513,7 @@ their hold buffers at the functional clocks; sign-off's shift mode then finds th
   own. The antenna diodes follow (five rounds at a 30% ratio margin).
 * Detailed routing runs up to 20 passes and up to three antenna rounds, at a ratio margin of 10,
   20 and 30%. Fill cells only (no decap) are placed after it.
-* The double-spacing rule on the 200 root and trunk nets is lifted around every incremental global
+* The double-spacing rule on the root and trunk nets (78 in run 36) is lifted around every incremental global
   route (global route's repairs, the antenna rounds, the ECO's reroute) and restored on the same
   nets before the detailed router runs, since OpenROAD's incremental global route stops on this
   band with it on (GRT-0183, GRT-0232; specification, Clock tree).
@@ -543,6 +541,14 @@ run 16, ``u_averager.g_error[6].sum_i[12]`` in run 20). The pin's net carried a 
 earlier router window had cut at its edge, ending on the pin's met1 ear, while every access point of
 the pin lay across that edge. The ECO now finds every net whose routed wire ends on a gcell line inside a pin of its own
 net and routes it again with the nets that it changed (``runs/clean_closure.rst``).
+
+In run 36 global routing left no overflow after 72 iterations (60, then 12), with 6.50 m of wire.
+Setup at ss read -2.448 ns on the routed parasitics before the repair and +0.050 ns after it; the
+hold repair, after 140 delay cells on scan inputs, ended at +0.106 ns at ff with 44 buffers; the
+antenna repair placed 3,797 diodes in four rounds. Detailed routing left no marker; its two antenna
+rounds (235 and 12 nets found) left no net over the rule. Extracted, setup at ss read +0.104 ns and
+hold at ff +0.073 ns before the ECO; the ECO's one round (27 cells and one diode) brought them to
++0.142 and +0.101 ns at sign-off.
 
 In run 35 global routing left no overflow after 19 iterations, with 7.10 m of wire (the same
 route as run 34's). Setup at ss read -1.483 ns on the routed parasitics before the repair and

@@ -424,7 +424,13 @@ Clock gates (``clock_gate`` on ``sky130_fd_sc_hd__sdlclkp_4``) cover the through
 valid), each cavity's filter state and each cavity's accumulators (by sample of that cavity or clear),
 the configuration registers of each cavity and the global ones (by write), the learning engine (by
 busy) and each FIFO entry (by write). Their test enable is ``scan_en``, so every flop takes shift
-clocks.
+clocks. The RTL has 54 gates; the tree stage clones each one near its registers (Clock tree), and a
+clone keeps the gate's clock, enable and test-enable nets, so the function is the gate's.
+
+Most gates are closed most of the time. On the sustained workload 52 of the 54 gate outputs toggle
+at 0 to 12% of the clock, and the two through-bus gates at 90% (run 35's sign-off activity). A
+gated register therefore costs little clock power below its gate, while every cell above the gates
+toggles on every cycle.
 
 Every flop but the first stage of a synchroniser becomes a scan flop. There are 16 chains, 15 on
 ``clk_rf`` and one on ``clk_diag``, each in one clock domain because latches, and so lockup latches,
@@ -454,43 +460,49 @@ edge that follows the read, and goes straight into a register at the ``dout1`` p
 Physical plan
 -------------
 
-The outline, the SRAM rows and the channels below are derived from the synthesis of the full RTL at
-its default ``ESTIMATOR_WIDTH`` of 14 (``make synth``, ORFS with the approved cells,
-``ABC_AREA = 1``, an empty adder map and ``-noabc``): 84,834 standard cells of 569,610 um2. The
-outline was fixed at RTL freeze (bd1a643) from that netlist, and the floorplan stage takes it as the
-figures below. Later netlists keep it and report their own starting utilization, which the floorplan
-check holds within 2 points of 46%. The flow still places the SRAM rows, channels and pins on every
-run, from the fixed outline and the row lists in ``flow/common.tcl``.
+The outline, the SRAM rows and the channels below are derived from release 1.2's synthesis of the
+full RTL at its default ``ESTIMATOR_WIDTH`` of 14 (``make synth``, ORFS with the approved cells,
+``ABC_AREA = 1``, an empty adder map and ``-noabc``, with the multipliers' carry-save trees mapped to
+``fa_1`` beforehand): 67,707 standard cells of 540,613 um2. The outline is fixed for a release from
+its netlist, and the floorplan stage takes it as the figures below. Releases 1.0 and 1.1 kept the
+outline fixed at RTL freeze (bd1a643) from 84,834 cells of 569,610 um2, a core of 3337.30 x 1670.08
+um. A later netlist of the same release keeps the outline and reports its own starting utilization,
+which the floorplan check holds within 2 points of 46%. The flow still places the SRAM rows,
+channels and pins on every run, from the fixed outline and the row lists in ``flow/common.tcl``.
 
 Floorplan
 ^^^^^^^^^
 
-The core is a 2:1 rectangle, long axis east-west, at 46% starting utilization of the frozen netlist:
-its standard-cell area plus the seven SRAMs (7 x 683.1 x 416.54 um = 1,991,769 um2) over the core
-area. The die is 5,678,864 um2.
+The core is a 2:1 rectangle, long axis east-west, at 46% starting utilization of the release's
+netlist: its standard-cell area plus the seven SRAMs (7 x 683.1 x 416.54 um = 1,991,769 um2) over
+the core area. The die is 5,592,298 um2, under the 5,679,000 um2 ceiling.
 
 ==============================  ==================================================
 figure                          value
 ==============================  ==================================================
-cells plus SRAMs                569,610 + 1,991,769 = 2,561,379 um2
-core area at 46%                5,568,216 um2
-core, whole sites and rows      3337.30 x 1670.08 um = 5,573,558 um2 (45.96%)
-die                             3356.62 x 1691.84 um (9.66 um and 10.88 um margins)
-middle band                     757 um high
-free north-west segment         365 um wide
+cells plus SRAMs                540,613 + 1,991,769 = 2,532,382 um2
+core area at 46%                5,505,178 um2
+core, whole sites and rows      3312.92 x 1656.48 um = 5,487,786 um2 (46.15%)
+die                             3332.24 x 1678.24 um (9.66 um and 10.88 um margins)
+middle band                     743 um high
+free north-west segment         341 um wide
 ==============================  ==================================================
 
-A 2:1 core of 5,568,216 um2 is sqrt(2 x 5,568,216) = 3337.13 um wide, rounded up to 7,255 sites
-(3337.30 um), and 5,568,216 / 3337.30 = 1668.48 um high, rounded up to 614 rows (1670.08 um). The
-margins are 21 sites (9.66 um) on the west and east and 4 rows (10.88 um) on the north and south.
-The middle band is the core height less both SRAM rows and their 40 um offsets,
-1670.08 - 2 x (416.54 + 40) = 757 um, and the north-west segment is what the north row and its
-channels leave, 3337.30 - 3032.4 + 60 = 365 um.
+A 2:1 core of 5,505,178 um2 is 3318.19 x 1659.09 um. The height is a whole number of rows (2.72 um),
+and of 609 and 610 rows, both within a quarter point of 46%, 609 is taken because of the global
+route's grid: the north row's top edge then lies 5.6 um above a boundary of the 6.9 um route cells,
+as release 1.1's lay 5.4 um above one. At 610 rows (1659.20 um) it lay 1.4 um above one, the
+cells along the edge kept no met2 capacity, and global route ended with 49 overflows there (runs
+table, trials before run 36). The width is the nearest whole number of sites to twice the height,
+7,202 sites (3312.92 um). The margins are 21 sites (9.66 um) on the west and east and 4 rows
+(10.88 um) on the north and south. The middle band is the core height less both SRAM rows and their
+40 um offsets, 1656.48 - 2 x (416.54 + 40) = 743.4 um, and the north-west segment is what the north
+row and its channels leave, 3312.92 - 3032.4 + 60 = 340.5 um.
 
 * The SRAMs stand in two rows, four along the north edge (``u_drive_0``, ``u_drive_1``, ``u_piezo``,
   ``u_error_1`` from west to east) and three along the south edge (``u_det_bw_0``, ``u_det_bw_1``,
   ``u_error_0``), both pushed east, each row 40 um off its core edge. The north row needs
-  4 x 683.1 + 5 x 60 = 3032.4 um of the 3337.30 um core width, which leaves 304.9 um. The floorplan
+  4 x 683.1 + 5 x 60 = 3032.4 um of the 3312.92 um core width, which leaves 280.5 um. The floorplan
   stage stops if a change to the SRAM size or the channel makes the row wider than the core. The
   flow asks for each SRAM half a micron further in and west, since ``place_macro`` may move it by a
   track to align its pins, and the floorplan check accepts offsets of 40 to 41 um and an east
@@ -573,9 +585,9 @@ placement (about 4 fF of wire and 1.6 fF of ``D`` pin), and the net between them
 buffer comes between. Detailed placement only legalises them. The register's output then carries
 the long wire into the logic, in a cycle that starts at the clock edge, where the read path would
 have had it after the SRAM's clock-to-output. ``make sram-dout-load`` reports each ``dout1``
-load on extracted parasitics against 90% of the limit. In run 35 the largest was 6.00 fF at ss
-(22%, ``u_drive_1.u_sram/dout1[6]``) and 5.24 fF at ff, with no buffer on any ``dout1`` net (run
-34: 6.18 and 5.41 fF). Run 30
+load on extracted parasitics against 90% of the limit. In run 36 the largest was 6.67 fF at ss
+(24%, ``u_drive_1.u_sram/dout1[11]``) and 6.10 fF at ff, with no buffer on any ``dout1`` net (run
+35: 6.00 and 5.24 fF). Run 30
 left these registers 55 to 147 um away, and its first ECO round buffered 15 ``dout1`` nets that
 extraction put over the limit.
 
@@ -632,7 +644,9 @@ endpoints are not the same paths), a gap over the margin; with the trunk balance
 no repair stage of its own on extracted parasitics before the ECO. Hold at ff went from +0.039 ns at
 global route to -0.009 ns extracted (run 34), so global route repairs hold to 0.12 ns and the ECO to
 0.10 ns (integration notes, Flow). In run 35 setup went from +0.023 ns at global route to -0.025 ns
-extracted and hold at ff from +0.104 ns to +0.037 ns (0.067 ns lost). At global route the hold repair stalls on a scan input that it
+extracted and hold at ff from +0.104 ns to +0.037 ns (0.067 ns lost); in run 36 setup went from
++0.050 ns to +0.104 ns and hold from +0.106 ns to +0.073 ns (0.033 ns lost). At global route the
+hold repair stalls on a scan input that it
 cannot mend (it takes back every pass that does not raise its worst endpoint), so each scan input
 under the margin whose setup slack exceeds 2 ns first gets a delay cell of its own: the shift path
 has over 7 ns of setup slack at ss.
@@ -651,12 +665,12 @@ The supplies are ``vccd1`` and ``vssd1``, the names of the SRAM rings.
 * Each SRAM ring joins met5 through a macro grid, where the met5 straps cross the ring's met4 sides.
 
 The chip grid continues beyond the block only at the ends of the met5 straps, so the IR analysis
-feeds each rail there and nowhere else, 1.5 um in from the die edge (x = 1.50 and 3355.12 um): 18
+feeds each rail there and nowhere else, 1.5 um in from the die edge (x = 1.50 and 3330.74 um): 18
 points for ``vccd1`` and 16 for ``vssd1``. The analysis adds 5 mW to each SRAM's own power.
 
 A met5 strap fed at both ends and loaded evenly drops ``I R / 8`` at its middle, where ``I`` is its
-current and ``R`` its end-to-end resistance. A 3 um strap of 3.36 mm at 0.0285 ohm per square has
-31.9 ohm. The plan took about 100 mW, so a strap that serves 200 um of the 1670 um core carries 6.7
+current and ``R`` its end-to-end resistance. A 3 um strap of 3.33 mm at 0.0285 ohm per square has
+31.7 ohm. The plan took about 100 mW, so a strap that serves 200 um of the 1656 um core carries 6.7
 mA and drops 27 mV (1.5% of 1.8 V), which is the share that we give to met5, leaving the rest of the
 2.5% per rail to met4 and the rails. The lowest ``vssd1`` strap serves 250 um and drops a quarter
 more. The sustained workload came to 164.5 mW (run 30), for which the same model gives 44 mV (2.4%)
@@ -671,112 +685,141 @@ Clock tree
 Both clocks enter on the south edge on met2 (see Pins), and their trees are routed on met3 and met4.
 Sign-off holds every clock pin to 0.15 ns of slew at tt and every register on a port path within
 0.5 ns of the mean arrival of every register clock pin on its clock, at each corner. The tree stage
-aims at 0.13 ns and 0.35 ns, so that routing has room.
+aims at 0.22 ns of slew at ss (slews at ss run about 1.5 times those at tt) and at 0.35 ns of port
+skew, so that routing has room.
 
-Sizes. At tt a ``clkbuf_8`` reaches 0.13 ns of output slew at about 68 fF (0.101 ns at 50 fF, 0.148
-ns at 80 fF, from the kit's tables at 0.2 ns input slew), a ``clkbuf_4`` at about 40 fF and a
-``clkbuf_16`` at about 140 fF. A register clock pin is 1.7 to 2.4 fF, so a leaf of 15 to 20 registers
-within 50 um (30 to 45 fF of pins, 20 to 30 fF of met1 and met2) is a ``clkbuf_8`` load, and a
-``clkbuf_4`` serves one SRAM clock pin or a handful of registers. The trunk segments carry 0.1 to
-0.4 pF of wire and buffer inputs across the band, which at ss a ``clkbuf_16`` drives at 0.18 to 0.46
-ns of slew; the trunk is therefore ``clkbuf_16`` and the leaves ``clkbuf_8``. At ss slews run about
-1.5 times those at tt, so the stage holds clock pins to 0.22 ns at ss.
+The ``clk_rf`` tree has three parts: a leaf level that the tree stage builds itself, a level of
+clock gates and gate clones over the gated leaves, and one tree from the port that the builder
+makes over the ungated leaves, the gates and clones, and the SRAM clock pins' own buffers.
 
-The tree stage builds and balances the trees in this order, on placement parasitics with each
-corner's RC (Parasitic estimates), and nothing after it moves a register or adds a clock cell for
-skew:
+Leaf loads. Each leaf is sized by load, pins and wire together, so that its output slew at ss stays
+at 0.20 ns with 0.2 ns at its input, which leaves 0.02 ns of the 0.22 ns aim to the wire and to a
+slower input. From the kit's ss tables at 0.224 ns input slew:
 
-* SRAM clock pins. The 14 SRAM clock pins are taken off ``clk_rf`` while the tree is built, because
-  the builder would give them a tree of their own and clock them well ahead of the registers.
-* Builder. The tree builder takes ``clkbuf_16`` for the root and trunk (``-tree_buf``) and
-  ``clkbuf_8`` for the leaves (``-sink_clustering_buffer``), clusters the registers itself (20 to 30
-  sinks within 50 um for most nets) and keeps its buffers off the SRAMs (``-obstruction_aware``).
+==========================  ===========================  ==========================================
+leaf                        output slew at ss            load limit
+==========================  ===========================  ==========================================
+``clkbuf_8`` (registers)    0.114 ns at 31.6 fF, 0.343   31.6 + (0.200 - 0.114) / (0.343 - 0.114)
+                            ns at 125.6 fF               x 94.0 = 67 fF
+``sdlclkp_4`` (leaves)      0.152 ns at 23.8 fF, 0.413   23.8 + (0.200 - 0.152) / (0.413 - 0.152)
+                            ns at 86.5 fF                x 62.7 = 35 fF
+==========================  ===========================  ==========================================
+
+A register clock pin is 1.66 fF (2.34 fF with a reset), a ``clkbuf_8`` input 3.94 fF, and clock wire
+on met3 0.23 fF/um at ss. The stage estimates a cluster's wire as 0.6 sqrt(n w h) + (w + h) / 2 um
+for n pins in a w by h box, and after building the leaves it measures each leaf net on placement
+parasitics (with propagated clocks, since ideal clock nets get no wire) and halves any leaf over its
+limit. In run 36 the measured loads were 0.96 of the estimate on average (0.70 to 1.65), and the
+pass halved 5 leaves and 45 clones.
+
+A gate's registers are spread over the band: a configuration gate's registers sit beside the logic
+that reads them, and each FIFO entry's 64 bits beside their read multiplexers. A gate clone at
+35 fF therefore reached only about three registers (1,558 clones for 4,998 gated registers, trial
+G), and its clock input toggles every cycle whatever its enable. The stage therefore puts the gated
+registers under ``clkbuf_8`` leaves like the ungated ones, and clones the gates over the leaves:
+the gate and each clone drive the leaves within 35 fF, so a closed gate stops every leaf below it.
+
+The stage builds the tree in this order, on placement parasitics with each corner's RC (Parasitic
+estimates); nothing after it moves a register or adds a clock cell for skew:
+
+* SRAM clock pins. Each of the 14 gets a ``clkbuf_4`` beside it, so the SRAMs are clocked at the
+  registers' depth through no long wire.
+* Leaves. The registers of each gate, and the ungated ones, are split by place into clusters under
+  67 fF, each cut across the longer side in proportion to the parts on either side, and a
+  ``clkbuf_8`` goes to each cluster's centre, on the gate's output or on the port's net. Port
+  registers (the scan chains' heads and tails among them) are clustered apart from the rest of their
+  group, so their leaves stand at their edge. Leaves over the limit on the measured pass are halved.
+* Gate clones. Each gate's leaves are split the same way under 35 fF. The gate keeps the first
+  cluster and moves to its centre; every other cluster gets a clone, named after the gate with a
+  ``_clone`` suffix, on the gate's ``CLK``, ``GATE`` and ``SCE`` nets (``SCE`` from the nearest leaf
+  of the planned scan-enable tree). Clones over the limit are halved in turn.
+* Enable trees. A gate with clones has its ``GATE`` pins, its own and its clones', grouped by place
+  in sixes under a ``buf_4`` at each group's centre, on dont-touch nets, so the later repairs keep
+  them. The enable paths are timed like any data path to the clock gates' setup and hold checks.
+* Builder. One call of the tree builder for both clocks, with ``clkbuf_16`` for the root and trunk,
+  ``clkbuf_8`` for its sink clusters (ten within 250 um) and no insertion delay, so it puts no
+  balancing chain on the root. While it runs, the outputs of the ungated leaves, the gates and clones
+  and the SRAM leaves come off their nets, so it sees them as sinks and builds nothing below them.
   ``clkbuf_16`` and ``clkinv_16`` are approved for the trees only, so the stage releases them for
-  the builder alone. The builder adds no dummy loads, because these would be drive-16 cells that
-  drive nothing. It puts the 54 clock gates (``sdlclkp_4``) on a branch of their own and balances the
-  register tree against it with a chain of eight ``clkbuf_16`` (2.25 ns at ss) on the register
-  tree's root, which is most of the tree's insertion delay.
-* Trunk balance. The builder balances on its own delay model; on the flow's estimates its two halves
-  differed by 0.25 ns (run 32). Top down over the first three branch levels of the ungated tree,
-  each branch whose registers arrive more than 0.08 ns before those of its latest sibling gets a
-  clock cell ahead of its first buffer (``clkbuf_1`` to ``clkbuf_8``), the one that brings its mean
-  nearest, each tried on fresh estimates. The pass runs before the gate taps and again after them,
-  since their loads shift the trunk (run 34: five cells in each pass).
-* Gate taps. A gate whose registers arrive more than 0.08 ns from the ungated registers' mean moves
-  to the buffer of the ungated tree, within 300 um, whose arrival plus the gate's own branch delay
-  lands its registers nearest the mean; a buffer takes at most three gates. A gate still more than
-  0.08 ns early gets a delay cell ahead of its clock pin (``clkdlybuf4s50_1``, ``s25_1`` or
-  ``s15_1``, 0.84, 0.50 and 0.37 ns at ss), and a second one if the first is not enough.
-* SRAM clock pins return: each gets a ``clkbuf_4`` of its own beside it, driven by the net that
-  drives the nearest ungated leaf, so it arrives about with that leaf's registers through no long
-  leaf wire. Their read data goes into a register at the pin after the falling edge (SRAM
-  read-capture registers, above), so these pins need no closer balance.
-* Port registers. The registers on port paths (the scan chains' heads and tails among them) are
-  balanced against the mean of every register clock pin on their clock, as sign-off measures. Where
-  a gate's port registers are on average more than 0.3 ns early, the gate gets the delay cell that
-  brings their mean nearest the clock's mean. An ungated port register more than 0.3 ns from the
-  mean, or more than 150 um from its leaf buffer, moves to the nearest ungated leaf within 150 um
-  whose registers lie within 0.15 ns of the mean, or, if early and with no such leaf, gets its own
-  delay cell. A gated register never leaves its gate.
+  this call alone, and the builder adds no dummy loads, because these would be drive-16 cells that
+  drive nothing.
+* Port leaves. A leaf, gate or clone whose registers are all port registers and arrive more than
+  0.3 ns after the clock's mean moves to the buffer above the leaves, within 400 um, whose arrival
+  plus the leaf's own delay lands its registers nearest the mean without passing 0.3 ns; a buffer
+  takes at most four.
+* Port registers. Where a gate's port registers are on average more than 0.3 ns early, the gate gets
+  the delay cell that brings their mean nearest the clock's mean. An ungated port register more than
+  0.3 ns from the mean, or more than 150 um from its leaf buffer, moves to the nearest ungated leaf
+  within 150 um whose registers lie within 0.15 ns of the mean, or, if early and with no such leaf,
+  gets its own delay cell (``clkdlybuf4s15_1``, ``s25_1`` or ``s50_1``, 0.37, 0.50 and 0.84 ns at
+  ss). A gated register never leaves its gate.
 * Clock pins over 0.22 ns of slew at ss are split by net into clusters of at most eight within 50
   um, each with a clock buffer at its centre.
 * Repair, then the rule. Setup and hold are repaired at both corners; then the root and trunk nets
   get a non-default rule of double spacing on met3 and met4: the clock ports' nets, every net within
   four clock cells of its port that drives only clock cells, and every other net that drives only
-  clock cells and whose pins span 300 um or more (200 nets on run 34's tree).
+  clock cells and whose pins span 300 um or more.
+
+Gated registers sit one cell deeper than ungated ones (port, trunk, gate or clone, leaf, register,
+against port, trunk, leaf, register), about 0.3 ns at ss, so the mean lies between the two groups
+and each is within the port-skew aim of it.
 
 Why the rule was off, and how it stays on. The rule cannot go on through the builder: with the
 builder's own rule, ``repair_timing`` after the tree can stop with ODB-0445 in this OpenROAD build,
 so the builder runs with ``-apply_ndr none`` and the stage puts the rule on after its repair. With
 the rule on, OpenROAD's incremental global route then fails on this congested band: in global
-route's repairs with GRT-0183 (heap underflow in 3D maze routing, on
-``clknet_6_13__leaf_clk_rf_regs``, run 32's tree), and in detailed routing's first antenna round with
-GRT-0232 (congestion too high, after GRT-0273 had taken the rule off one net; run 33). Every
-incremental global route (global route's repairs, the antenna rounds of detailed routing and of the
-ECO, the ECO's reroute) therefore takes the rule off the ruled nets and puts it back on the same
-nets before the detailed router runs, which honours it. The nets keep their routed wires or guides;
-a net that a repair reroutes gets its guide without the rule. The whole global route itself runs
-with the rule on. With the rule on all 385 nets that drive only clock cells, global route had not
-removed its overflow after 100 congestion iterations (run 31), which is why the rule stops at the
-300 um span.
+route's repairs with GRT-0183 (heap underflow in 3D maze routing, run 32's tree), and in detailed
+routing's first antenna round with GRT-0232 (congestion too high, after GRT-0273 had taken the rule
+off one net; run 33). Every incremental global route (global route's repairs, the antenna rounds of
+detailed routing and of the ECO, the ECO's reroute) therefore takes the rule off the ruled nets and
+puts it back on the same nets before the detailed router runs, which honours it. The nets keep their
+routed wires or guides; a net that a repair reroutes gets its guide without the rule. The whole
+global route itself runs with the rule on. With the rule on all 385 nets that drive only clock
+cells, global route had not removed its overflow after 100 congestion iterations (run 31), which is
+why the rule stops at the 300 um span.
 
 Checks on the routing. The global-route stage compares each ruled net with its placement estimate
 and stops if one comes out more than 1.5 times and more than 0.1 pF larger in capacitance (run 27:
 the ``clk_rf`` root went round an SRAM, 0.593 pF against 0.241), and lists every clock net that
-comes out over 1.5 times and 0.03 pF above its estimate (four leaf and gate nets in run 34, up to
-0.28 pF). The router gives clock nets no precedence that this flow can set, so they are not routed
-ahead of the signals; the timing repair takes the skew that detoured leaves leave, and the ECO
-stage buffers a clock pin that extraction finds over the slew limit. Sign-off holds nets with a
-non-default rule to the LEF's spacing, not to the rule's.
+comes out over 1.5 times and 0.03 pF above its estimate. The router gives clock nets no precedence
+that this flow can set, so they are not routed ahead of the signals; the timing repair takes the
+skew that detoured leaves leave, and the ECO stage buffers a clock pin that extraction finds over
+the slew limit. Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's.
 
-The trees as built (run 35, ``runs/run35/``; ``make clock-tree-figures`` on extracted parasitics):
+The trees as built (run 36, ``runs/run36/``; ``make clock-tree-figures`` on extracted parasitics):
 
 ==============================  ==================================  ==================================
 figure                          ``clk_rf``                          ``clk_diag``
 ==============================  ==================================  ==================================
-cells                           692 ``clkbuf_16``, 884              13 ``clkbuf_16``, 10 ``clkbuf_8``,
-                                ``clkbuf_8``, 67 ``clkbuf_4``, 3    17 ``clkbuf_4``
-                                smaller, 39 delay cells, 54 gates
-depth from the port             gated 10 to 18, ungated 17 to 19,   3 to 4
-                                SRAM pins 17 to 19
-registers at ss                 5.516 to 6.588 ns, mean 5.986       1.550 to 1.923 ns, mean 1.771
-registers at ff                 2.057 to 2.437 ns, mean 2.221       0.578 to 0.715 ns, mean 0.658
-SRAM clock pins at ss, ff       5.792 to 6.419, 2.175 to 2.383 ns   n/a
-port skew after the tree, ss    +0.330 ns (+0.127 at ff)            -0.233 ns (-0.084 at ff)
-port skew at sign-off           0.484, 0.291, 0.184 ns at ss, tt,   0.221, 0.123, 0.080 ns
+leaf level                      1,358 ``clkbuf_8`` leaves, 54       n/a
+                                gates and 559 clones, 14 SRAM
+                                ``clkbuf_4``; gated registers on
+                                892 leaf drivers, ungated on 498
+cells traced from the port      2,185: 33 ``clkbuf_16``, 1,482      13 ``clkbuf_16``, 11 ``clkbuf_8``,
+                                ``clkbuf_8``, 17 ``clkbuf_4``, 40   27 ``clkbuf_4``
+                                delay cells, 613 gates and clones
+depth from the port             gated 9, ungated 7 to 9, SRAM pins  3 to 4
+                                7 to 8
+registers at ss                 3.477 to 4.896 ns, mean 4.397       1.447 to 1.942 ns, mean 1.722
+registers at ff                 1.295 to 1.775 ns, mean 1.609       0.551 to 0.725 ns, mean 0.648
+gated, ungated mean at ss       4.528, 4.225 ns                     n/a
+SRAM clock pins at ss, ff       3.533 to 4.314, 1.315 to 1.579 ns   n/a
+port skew after the tree, ss    +0.347 ns (+0.125 at ff)            +0.441 ns (+0.148 at ff)
+port skew at sign-off           0.346, 0.163, 0.098 ns at ss, tt,   0.272, 0.147, 0.095 ns
                                 ff
-root net, routed                1,109 um, 0.193 pF at ss            1,404 um, 0.183 pF at ss
+root net, routed                1,507 um, 0.253 pF at ss            1,216 um, 0.145 pF at ss
 ==============================  ==================================  ==================================
 
-Clock pin slew at sign-off: 140.8 ps at tt at worst (limit 150, aim 130). The trees' 1,779 cells
-take 17.98 mW at tt on the sustained workload (``scripts/clock_power.py``). Release 1.0's tree (run
-30, extracted) put the registers between 4.370 and 5.853 ns at ss with 1,180 ``clkbuf_16``: the
-present tree spreads them over 1.07 ns against 1.48, but 1.0 ns later on average, which is the
-builder's balancing chain. The ECO of run 35 added 30 clock-sink buffers for slew on gated leaf
-nets, and moved or delayed no register. A tree-stage aim of 0.19 ns for clock-pin slew (205
-clock-sink buffers against 77) would have left the ECO few or none, but changed the global route
-so that port skew read 0.440 ns there against 0.370; it was tried and left out (Stages doing their own
-work, Trials before run 35).
+Clock pin slew at sign-off: 130.4 ps at tt at worst (limit 150, aim 130). The worst leaf load was
+34.9 fF against 35 (a clone) on placement estimates. The trees' 2,236 cells take 17.90 mW at tt on
+the sustained workload (``scripts/clock_power.py``): 9.14 mW in the leaf buffers, 5.98 mW in the
+builder's 152 cells above them, 1.80 mW in the gates and clones, whose clock inputs toggle every
+cycle, and 0.98 mW in the rest. Release 1.1's tree (run 35) took 17.98 mW, 15.15 of them in its
+ungated tree, so moving the gates down to the leaves saved little: the clones and the builder's
+tree over 1,063 sinks cost what the balancing chain and the deep gated subtrees had. The tree
+misses the release's aims of 1,000 cells, 12 mW, a mean of 4.0 ns and a spread of 0.9 ns (README,
+Open items). The enable paths into the gates and clones have +0.269 ns of setup slack at ss and
++0.671 ns of hold slack at ff (run 35, into the 54 gates: +0.260 and +0.648).
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -802,9 +845,9 @@ learning recursion (subtract, shift, add,       one cycle
 saturate)
 ==============================================  ===========================================
 
-Run 34 left at sign-off, at ss: +0.137 ns on the worst output (``piezo_value[6]``, whose register
-arrives 0.466 ns after the mean), +0.164 ns between registers, and at least 2.1 ns on the
-diagnostics ports.
+Run 36 left at sign-off, at ss: +0.347 ns on the worst output (``piezo_value[0]``) and +0.142 ns
+between registers (``u_link.config_address`` to the configuration registers). Run 34 had left at
+least 2.1 ns on the diagnostics ports.
 
 In shift mode both clocks run at 50 ns and the scan ports have 10 ns each way. The reset pins are
 bounded to 5 ns (20 ns in shift mode), and the FIFO crossings to 12.307 ns. Port budgets count from

@@ -140,6 +140,14 @@ of each run that decided something is in the file named in the last column.
                  with scan-input
                  delay cells, 0.10
                  in the ECO
+36  7aae964      clean clone, 12   full sign-off  +0.142     0.000     +0.101   0         0      782,404    ``run36/``,
+                 threads, alone,   (SIGNOFF                            (ff)                                 ``stage_work.rst``
+                 adder map in the  FAIL on two
+                 multipliers,      power goals
+                 609-row outline,  alone;
+                 leaf level and    release 1.2
+                 gate clones in    OPEN with
+                 the tree stage    them listed)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

@@ -282,3 +282,25 @@ cell check on the chip netlist          103,664 cells, 0 errors; the copy with a
 ======================================  ==============================================================
 
 Run 35's hand-off folder is listed with its sizes in the README's Hand-off section.
+
+Read-back of run 36
+-------------------
+
+``make handoff-readback`` on run 36's views (``make signoff`` in a fresh clone of 7aae964, the run
+that release 1.2 is built on) took about 4 minutes at 4 threads after sign-off
+(``runs/run36/handoff_readback.txt``). The timing views were written one corner to a session, as
+before. Each check refused its broken copy first (a moved LEF pin, a Liberty view with a shifted arc,
+a chip netlist with a latch):
+
+======================================  ==============================================================
+comparison                              run 36
+======================================  ==============================================================
+LEF against GDS pins                    784 signal pins agree by name, layer and edge; 0 differences
+LEF against Liberty names               784 signal and 2 supply pins in all three views, 0 differences
+chip top against the flat block         largest model minus flat: ss +0.0074 ns (``trip[5]`` output),
+                                        tt +0.0047 ns, ff +0.0030 ns (``diag_tdata[44]``); inputs
+                                        within 0.0001 ns; 0 differences over the stated 0.010 ns
+cell check on the chip netlist          85,549 cells, 0 errors; the copy with a latch refused
+======================================  ==============================================================
+
+Run 36's hand-off folder is listed with its sizes in the README's Hand-off section.

@@ -239,7 +239,7 @@ adjustments 0.35 and 0.25 on met1 and met2      4           7.00      -1.387    
 
 "Detoured" is over 1.5 times and 0.03 pF above the placement estimate. The flow takes the last
 row. A try of ``-resistance_aware`` was stopped unfinished. The router offers no way that this
-flow found to route clock nets ahead of the signals, so item 2's "routed or guided ahead" is not
+flow found to route clock nets ahead of the signals, so "routed or guided ahead" is not
 met; the stage lists the detoured clock nets in its report. Clock-sink buffers inserted by odb at
 global route, ahead of ``repair_design``, stop the repair with EST-0104 in this OpenROAD build,
 even after an incremental route and a new estimate between them; the ECO stage buffers any clock
@@ -398,9 +398,9 @@ below.
 Attempts by item
 ----------------
 
-The issue's items 1 to 5, each attempt with its figures (ss unless named):
+Release 1.1's closure work, each attempt with its figures (ss unless named):
 
-* Tree (item 1). (a) The builder's default: ``clkbuf_16`` throughout (run 30, 1,180). (b)
+* Tree. (a) The builder's default: ``clkbuf_16`` throughout (run 30, 1,180). (b)
   ``-sink_clustering_buffer clkbuf_8`` with ``clkbuf_16`` trunk: 645 leaves, 63 clock-sink buffers,
   mean 5.40 ns on placement (kept). (c) At most 16 sinks within 60 um: 425 leaves, 120 sink buffers,
   port skew 0.405 ns. (d) ``clkbuf_4`` leaves, 12 sinks within 50 um: not finished. (e) Repeaters
@@ -414,7 +414,7 @@ The issue's items 1 to 5, each attempt with its figures (ss unless named):
   B). (j) With (i), the trunk balance refusing a cell that makes a port register late: mean 6.140 ns
   and spread 0.902 ns after the tree, port skew 0.366 ns at global route, setup -0.219 ns there
   (trial C). Neither kept. Port registers in edge regions with leaves of their own were not tried.
-* Clock routing (item 2). (a) Rule on all 385 clock-only nets: overflow after 100 iterations (run
+* Clock routing. (a) Rule on all 385 clock-only nets: overflow after 100 iterations (run
   31). (b) Rule on the 23 to 26 nets within four cells of the ports: routed, but the router detoured a
   level-1 trunk net (run 32, +0.3 ns for the west half). (c) Rule on 200 nets (also those spanning
   300 um or more): routed, no trunk detoured; stopped the repair at global route (GRT-0183) and the
@@ -424,18 +424,18 @@ The issue's items 1 to 5, each attempt with its figures (ss unless named):
   all 200 nets in detailed routing. Routing clock nets ahead of the signals: incremental reroute of
   the detoured nets, ``-critical_nets_percentage``, ``-use_cugr`` and ``-resistance_aware`` changed
   nothing or did worse (``runs/run32/experiments.txt``); not met.
-* High-fanout nets (item 3). (a) Planned trees before the SRAM input registers moved: 1,324 loads
+* High-fanout nets. (a) Planned trees before the SRAM input registers moved: 1,324 loads
   over the 0.75 ns aim. (b) Moving far loads to the nearest leaf: worse (2,698). (c) Planning after
   the move and again on the final places (kept): 123 of 14,180 over 0.75 ns, none over 1.5 ns on
   placement; one leaf net (``scan_en_buffered942_tree1_232``, 19 loads in three units) still ends at
   0.44 pF and is buffered by the ECO in runs 32 and 34. Repair distance: 300 um up to the tree, 800
   um on routed estimates (300 um did not end in 27 minutes at global route).
-* SRAM interface registers (item 4). Read-capture registers fixed within 20 um of their ``dout1``
+* SRAM interface registers. Read-capture registers fixed within 20 um of their ``dout1``
   pins from the drivers stage (kept): run 34's largest ``dout1`` load 6.18 fF at ss, none buffered.
   The address, write-data and mask registers stay at their fan-in with fixed drive-8 drivers at the
   pins (specification, SRAM address pins): held at the SRAM, the learning engine's read-address
   path missed by 1.2 ns after placement. The 154 limited pins end at 0.069 ns.
-* Repair margins (item 5). Global route's setup margin 0.15 ns (from run 30's gap on nominal RC,
+* Repair margins. Global route's setup margin 0.15 ns (from run 30's gap on nominal RC,
   0.74 ns, reduced by the per-corner RC); run 32 measured 0.28 ns of gap (-0.103 to -0.383), run 34
   0.06 ns (+0.039 at global route to -0.020 extracted before the ECO), so 0.15 ns covers the gap now
   measured and no post-route repair stage was added (run 35: +0.023 to -0.025 ns). Hold: (a) 0.05
@@ -445,6 +445,36 @@ The issue's items 1 to 5, each attempt with its figures (ss unless named):
   first, then (c): +0.104 ns at global route, +0.037 extracted, +0.066 at sign-off with the ECO at
   0.10 ns (run 35, kept). Detailed routing's own antenna rounds left no net in runs 32 and 34 and 2
   nets in run 35, which the ECO's rounds cleared; the final stage has none.
+
+Attempts for release 1.2
+------------------------
+
+Release 1.2's clock, area and power work, each attempt with its figures (ss, placement estimates
+unless named):
+
+* Leaf level and one tree. (a) Registers directly under gate clones, as planned:
+  first with loads read before the clocks were propagated (pins only), 924 clones and 1,149
+  clock-sink buffers (trial B); then measured with propagated clocks at 35 and 67 fF, 1,558 to
+  1,618 clones and 436 to 481 leaf buffers, mean 4.74 to 4.85 ns, depth 7 to 8 (trials D, E, G),
+  with the through-bus output stage's clones 0.49 to 0.79 ns late at the east edge (G). (b) No
+  clones, gated registers under leaves on their gate's output: ungated mean 4.23 ns at depth 6, gated
+  branches 0.8 to 1.6 ns late (trial H). (c) Clones over the gated leaves, late port leaves tapped
+  earlier (kept, run 36): 559 clones, 1,358 leaves, depth 7 to 9, mean 4.397 ns and spread 1.419 ns
+  extracted, port skew 0.346 ns at sign-off, 2,236 clock cells. The targets of 1,000 cells, a mean of
+  4.0 ns and a spread of 0.9 ns are missed.
+* Enables. Enable trees over the gates' and clones' ``GATE`` pins, six to a ``buf_4``
+  (128 buffers in run 36); worst enable slack +0.269 ns setup at ss and +0.671 ns hold at ff at
+  sign-off, against +0.260 and +0.648 into release 1.1's 54 gates.
+* Area. (a) A global adder map (run 6): 59,866 cells, the filter loop 2.6 ns short. (b)
+  The multipliers' trees alone, before flattening (kept): 67,707 cells, placed WNS +0.351 ns on the
+  old outline against +0.180; on the 609-row outline -0.735 ns placed (``u_link`` to ``u_config``),
+  +0.142 ns at sign-off. The outline: 610 rows overflowed at the north SRAMs' top edge (49 met2
+  overflows), 609 rows routed.
+* Power. Clock-tree power 17.90 mW and total power 156.63 mW at sign-off (run 36) against
+  12 and 156: only form (c) above was carried to sign-off. Forms (a) and (b) were left at the tree
+  stage, (a) because its clones' clock inputs and the builder's tree over about 2,000 leaf inputs
+  toggle every cycle where release 1.1's gated subtrees, 88% idle, cost 1.99 mW in all, and (b)
+  because its gated branches could not be balanced.
 
 Trial: ECO hold margin
 ----------------------
@@ -524,21 +554,72 @@ Against run 34: hold at ff +0.066 ns against +0.004 (the margin kept since relea
 again), setup +0.158 against +0.137, ECO 13 minutes against 25 but 123 cells against 74 (81 of them
 for hold), port skew 0.484 against 0.466 ns.
 
+Trials before run 36
+--------------------
+
+Release 1.2 builds the clock leaf level in the tree stage and takes the balancing chain off the
+root. The trials ran the tree stage, and global route where noted, on copies of a placed database,
+side by side at 4 to 10 threads (``runs/run36/trials.txt``).
+
+* First form, registers directly under gate clones, as planned (trials B to I). With loads measured
+  on propagated clocks (ideal clock nets get no wire, so the first measurement read pins only) and
+  limits of 35 and 67 fF, a gate clone reached about three registers: 1,558 to 1,618 clones for
+  about 5,000 gated registers, with 436 to 481 ``clkbuf_8`` leaves, the builder's tree over 2,000
+  leaf inputs, mean 4.74 to 4.85 ns at ss and depth 7 to 8. A gate's registers are spread over the
+  band, so its clones are too. On P610 the through-bus output stage's clones at the east edge came
+  0.49 to 0.79 ns after the mean, and global route ended with 49 met2 overflows along the north SRAMs'
+  top edge (the outline, below). Run 35's sign-off power puts 15.15 mW in its ungated tree and 1.99
+  mW in its gated subtrees, since 52 of the 54 gates are closed 88% of the time or more, so every
+  clone, whose clock input toggles each cycle, moves cost above the gates.
+* Without clones (trial H): gated registers under ``clkbuf_8`` leaves on their gate's output and the
+  builder's own tree below each gate. The ungated tree came to depth 6 and 4.23 ns, but the gated
+  branches lay 0.8 to 1.6 ns late, and release 1.1's gate taps and delay cells could not bring them
+  back (202 port-register delay cells, hold -4.8 ns before the repair).
+* Second form, kept (trials J and K): ``clkbuf_8`` leaves for every register, the gate and its clones
+  over the gate's leaves (588 clones over about 900 gated leaves), the builder on the ungated leaves,
+  gates, clones and SRAM leaves. Gated registers are one cell deeper (depth 9 against 8), mean 4.98
+  ns at ss, port skew +0.347 ns after a tap that brings a through-bus clone earlier, setup +0.046 ns
+  and hold +0.051 ns after the stage's repair (K), and global route without overflow, +0.050 ns and
+  +0.106 ns after its repairs.
+
+The outline for release 1.2's netlist (46% at 2:1) was first 610 rows (P610). There the north SRAMs'
+top edge lay 1.4 um above a 6.9 um global-route cell boundary, the cells along it kept no met2
+capacity, and global route ended with 49 overflows; 609 rows put it 5.6 um above one, as release
+1.1's outline did (5.4 um), and global route had none (K).
+
+Run 36
+------
+
+``make signoff NUM_CORES=12`` in a fresh clone of 7aae964 with an empty build folder, alone on the
+machine (``runs/run36/``): every check of the locked limits passes (27), the goals check fails on
+total power (156.63 mW against 156) and clock-tree power (17.90 mW against 12), and the project's
+checks pass on its final netlist; 139 minutes (05:14:19 to 07:33:35, sign-off 33).
+
+* Tree stage (3.8 minutes, against 19.8): trial K's report to the line. 1,358 leaves, 54 gates and
+  559 clones, 128 enable buffers, 1 port leaf tap, 36 port-register moves and 40 delay cells, 40
+  clock-sink buffers; setup +0.046 ns and hold +0.051 ns at ff after the repair, 334 hold buffers
+  (run 35: 827).
+* Global route: 72 congestion iterations to no overflow, 6.50 m; setup -2.448 ns before the repair
+  and +0.050 ns after; 140 scan-input delay cells and 44 hold buffers, hold +0.106 ns at ff; 3,797
+  diodes; 14.5 minutes.
+* Detailed route: no marker; two antenna rounds (235 and 12 nets found) left none; 53 minutes.
+* Extracted before the ECO: setup +0.104 ns at ss, hold +0.073 ns at ff (0.033 ns under global
+  route's estimate, against 0.067 in run 35).
+* ECO: 27 cells (19 added: 6 clock-sink buffers on one ``clk_diag`` leaf net, 4 electrical buffers,
+  9 scan-input delay cells; 8 resized) and one diode, 11.7 minutes.
+* Sign-off: setup +0.142 ns at ss (``u_link.config_address[6]`` to
+  ``u_config.g_cavity[2].drive_gain_value[2]``; +0.347 to an output), hold +0.101 ns at ff, port skew
+  0.346 ns at ss, clock slew 130.4 ps at tt, power 156.63 mW, IR 1.30% and 1.38%, LVS 499,019
+  instances.
+
 Next
 ----
 
-* Clock-sink slew on gated leaves: the ECO still buffers 30 clock pins that extraction puts over
-  0.22 ns at ss. A lower tree-stage aim removes them at global route (trial B) but changes the
-  routing so that the west-edge port registers come later; it needs the port registers held first
-  (edge regions with leaves of their own, not tried).
-* Port skew 0.484 ns at ss, 16 ps under the limit: the west-edge output registers ``drive_q[14]`` and
-  ``piezo_value[6]`` have no leaf near the mean within reach.
-* Hold repair at global route stalls at +0.104 ns on ``u_estimator.derivative_pipe[4]``; why it
-  cannot mend that endpoint was not found. The ECO's 81 hold cells follow from it and from the 0.067
-  ns that extraction takes off.
-* Detailed routing's antenna rounds can leave a net that already has diodes (run 35: 2 nets).
-* Insertion delay: the builder's 2.25 ns balancing chain; an earlier feed for the gates would let it
-  go.
-* The planned scan-enable leaf net with loads in three units; the planner's grouping has to keep a
-  leaf's loads within the reach that its slew aim allows.
+* Clock power: keep each gate's leaves under the gate, without clones, and feed the gates from an
+  earlier point of the tree so that their branches arrive with the ungated leaves (trial H's
+  imbalance is the problem to solve); the leaf buffers (9.14 mW) and the builder's tree over 1,063
+  sinks (5.98 mW) are the rest of the 17.90 mW.
+* Global route's 72 congestion iterations against 19: read the congestion report for where.
+* The ECO's 6 clock-sink buffers on a ``clk_diag`` leaf net: the tree stage's slew aim there.
+* The unprintable congestion-report file of the incremental global routes.
 * Clock nets routed ahead of the signals: not met.
