@@ -145,9 +145,9 @@ of each run that decided something is in the file named in the last column.
                  adder map in the  FAIL on two
                  multipliers,      power goals
                  609-row outline,  alone;
-                 leaf level and    release 1.2
-                 gate clones in    OPEN with
-                 the tree stage    them listed)
+                 leaf level and    release run
+                 gate clones in    FAIL there
+                 the tree stage    too)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

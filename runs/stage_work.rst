@@ -611,6 +611,9 @@ checks pass on its final netlist; 139 minutes (05:14:19 to 07:33:35, sign-off 33
   ``u_config.g_cavity[2].drive_gain_value[2]``; +0.347 to an output), hold +0.101 ns at ff, port skew
   0.346 ns at ss, clock slew 130.4 ps at tt, power 156.63 mW, IR 1.30% and 1.38%, LVS 499,019
   instances.
+* ``signoff run --release`` on its build, with the two goals on the open list: ``SIGNOFF FAIL`` on
+  them alone (28 checks pass, record 19 of 19), since a release run takes no open item
+  (``runs/run36/release_checks.txt``).
 
 Next
 ----
