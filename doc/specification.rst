@@ -701,7 +701,7 @@ leaf                        output slew at ss            load limit
 ==========================  ===========================  ==========================================
 ``clkbuf_8`` (registers)    0.114 ns at 31.6 fF, 0.343   31.6 + (0.200 - 0.114) / (0.343 - 0.114)
                             ns at 125.6 fF               x 94.0 = 67 fF
-``sdlclkp_4`` (leaves)      0.152 ns at 23.8 fF, 0.413   23.8 + (0.200 - 0.152) / (0.413 - 0.152)
+``sdlclkp_4`` (gates)       0.152 ns at 23.8 fF, 0.413   23.8 + (0.200 - 0.152) / (0.413 - 0.152)
                             ns at 86.5 fF                x 62.7 = 35 fF
 ==========================  ===========================  ==========================================
 
