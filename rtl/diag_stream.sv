@@ -65,6 +65,8 @@ module diag_stream (
     localparam logic [3:0] KIND_BIN       = 4'd2;
     localparam logic [3:0] KIND_EVENT     = 4'd3;
     localparam logic [3:0] KIND_READ_BACK = 4'd4;
+    localparam logic [2:0] SAMPLE_DEPTH    = 3'd4;
+    localparam logic [3:0] READ_BACK_DEPTH = 4'd12;
 
     logic              fifo_full;
     logic              fifo_held;
@@ -85,11 +87,17 @@ module diag_stream (
     logic [47:0]       event_entry;
 
     logic              sample_make;
-    logic [63:0]       sample_new;
+    logic [59:0]       sample_new;
     logic [63:0]       sample_record;
-    logic              sample_full;
+    logic [2:0]        sample_count;
+    logic [1:0]        sample_head;
+    logic [1:0]        sample_tail;
+    logic              sample_waiting;
+    logic              sample_room;
+    logic              sample_push;
     logic              sample_take;
     logic              sample_drop;
+    logic [3:0][59:0]  sample_entry;
 
     logic [2:0]        table_pending;
     logic [15:0]       table_address [3];
@@ -97,12 +105,19 @@ module diag_stream (
     logic              table_upper;
     logic [31:0]       table_word;
     logic              read_back_make;
-    logic [63:0]       read_back_new;
+    logic [48:0]       read_back_new;
     logic [63:0]       read_back_record;
-    logic              read_back_full;
+    logic [3:0]        read_back_count;
+    logic [3:0]        read_back_head;
+    logic [3:0]        read_back_tail;
+    logic              read_back_waiting;
+    logic              read_back_room;
+    logic              read_back_push;
     logic              read_back_take;
     logic [1:0]        read_back_drop;
     logic              read_back_collision;
+    logic [11:0][48:0] read_back_entry;
+    logic [48:0]       read_back_head_entry;
 
     logic [3:0]        bin_next;
     logic              bin_pending;
@@ -145,31 +160,57 @@ module diag_stream (
     end
 
     // PER-SAMPLE RECORDS (EDGE 17)
-    assign sample_make = estimate_valid & estimate_selected;
-    assign sample_new  = {KIND_SAMPLE, estimate_cavity, estimate_bin[7] ? 7'd127 : estimate_bin[6:0],
-                          estimate_derivative_valid, estimate_power_ok,
-                          estimate_detuning, estimate_bandwidth, estimate_power};
-    assign sample_drop = sample_make & sample_full & ~sample_take;
+    // They wait in a 4-entry queue. A record made while the queue holds four and none leaves in
+    // that cycle is dropped.
+    assign sample_make    = estimate_valid & estimate_selected;
+    assign sample_new     = {estimate_cavity, estimate_bin[7] ? 7'd127 : estimate_bin[6:0],
+                             estimate_derivative_valid, estimate_power_ok,
+                             estimate_detuning, estimate_bandwidth, estimate_power};
+    assign sample_waiting = (sample_count != 3'd0);
+    assign sample_room    = (sample_count != SAMPLE_DEPTH) | sample_take;
+    assign sample_push    = sample_make & sample_room;
+    assign sample_drop    = sample_make & ~sample_room;
+    assign sample_record  = {KIND_SAMPLE, sample_entry[sample_head]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample_full <= 1'b0;
-        end else if (sample_make) begin
-            sample_full <= 1'b1;
-        end else if (sample_take) begin
-            sample_full <= 1'b0;
+            sample_head  <= 2'd0;
+            sample_tail  <= 2'd0;
+            sample_count <= 3'd0;
+        end else begin
+            if (sample_take) begin
+                sample_head <= sample_head + 2'd1;
+            end
+            if (sample_push) begin
+                sample_tail <= sample_tail + 2'd1;
+            end
+            sample_count <= sample_count + {2'd0, sample_push} - {2'd0, sample_take};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sample_make & ~sample_drop) begin
-            sample_record <= sample_new;
+    for (genvar e = 0; e < 4; e++) begin : g_sample_entry
+        logic        entry_clk;
+        logic [59:0] word;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (sample_push & (sample_tail == 2'(e))),
+            .test_enable (test_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            word <= sample_new;
         end
+
+        assign sample_entry[e] = word;
     end
 
     // READ-BACK RECORDS
     // Register reads answer two cycles and table reads four cycles after the word. Where both
-    // fall in one cycle, the table read (the older word) takes the register.
+    // fall in one cycle, the table read (the older word) is kept and the register read dropped.
+    // They wait in a 12-entry queue, and a record made while it holds twelve and none leaves in
+    // that cycle is dropped.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_pending <= 3'd0;
@@ -199,30 +240,55 @@ module diag_stream (
     assign read_back_make      = table_pending[2] | read_valid;
     assign read_back_collision = table_pending[2] & read_valid;
 
+    // Entry: address, table read (command 4, else 2), data.
     always_comb begin
         if (table_pending[2]) begin
-            read_back_new = {KIND_READ_BACK, table_address[2], 4'd4, 8'd0, table_word};
+            read_back_new = {table_address[2], 1'b1, table_word};
         end else begin
-            read_back_new = {KIND_READ_BACK, read_address, 4'd2, 8'd0, read_data};
+            read_back_new = {read_address, 1'b0, read_data};
         end
     end
 
-    assign read_back_drop = {1'b0, read_back_collision} + {1'b0, read_back_make & read_back_full & ~read_back_take};
+    assign read_back_waiting    = (read_back_count != 4'd0);
+    assign read_back_room       = (read_back_count != READ_BACK_DEPTH) | read_back_take;
+    assign read_back_push       = read_back_make & read_back_room;
+    assign read_back_drop       = {1'b0, read_back_collision} + {1'b0, read_back_make & ~read_back_room};
+    assign read_back_head_entry = read_back_entry[read_back_head];
+    assign read_back_record     = {KIND_READ_BACK, read_back_head_entry[48:33],
+                                   read_back_head_entry[32] ? 4'd4 : 4'd2, 8'd0, read_back_head_entry[31:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_back_full <= 1'b0;
-        end else if (read_back_make) begin
-            read_back_full <= 1'b1;
-        end else if (read_back_take) begin
-            read_back_full <= 1'b0;
+            read_back_head  <= 4'd0;
+            read_back_tail  <= 4'd0;
+            read_back_count <= 4'd0;
+        end else begin
+            if (read_back_take) begin
+                read_back_head <= (read_back_head == READ_BACK_DEPTH - 4'd1) ? 4'd0 : read_back_head + 4'd1;
+            end
+            if (read_back_push) begin
+                read_back_tail <= (read_back_tail == READ_BACK_DEPTH - 4'd1) ? 4'd0 : read_back_tail + 4'd1;
+            end
+            read_back_count <= read_back_count + {3'd0, read_back_push} - {3'd0, read_back_take};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_back_make & (~read_back_full | read_back_take)) begin
-            read_back_record <= read_back_new;
+    for (genvar e = 0; e < 12; e++) begin : g_read_back_entry
+        logic        entry_clk;
+        logic [48:0] word;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (read_back_push & (read_back_tail == 4'(e))),
+            .test_enable (test_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            word <= read_back_new;
         end
+
+        assign read_back_entry[e] = word;
     end
 
     // BIN RECORDS
@@ -249,17 +315,17 @@ module diag_stream (
     // the FIFO, offered records are taken and counted as dropped.
     assign offer          = ~fifo_full | fifo_held;
     assign event_take     = offer & event_pending;
-    assign sample_take    = offer & ~event_pending & sample_full;
-    assign read_back_take = offer & ~event_pending & ~sample_full & read_back_full;
-    assign bin_take       = offer & ~event_pending & ~sample_full & ~read_back_full & bin_pending;
+    assign sample_take    = offer & ~event_pending & sample_waiting;
+    assign read_back_take = offer & ~event_pending & ~sample_waiting & read_back_waiting;
+    assign bin_take       = offer & ~event_pending & ~sample_waiting & ~read_back_waiting & bin_pending;
     assign fifo_write     = (event_take | sample_take | read_back_take | bin_take) & ~fifo_held;
 
     always_comb begin
         if (event_pending) begin
             fifo_data = {KIND_EVENT, event_entry[47:32], 12'd0, event_entry[31:0]};
-        end else if (sample_full) begin
+        end else if (sample_waiting) begin
             fifo_data = sample_record;
-        end else if (read_back_full) begin
+        end else if (read_back_waiting) begin
             fifo_data = read_back_record;
         end else begin
             fifo_data = bin_record;
