@@ -190,14 +190,20 @@ link words             dropped; the first word taken is the one     accepted
                        the FIFO is emptied                          records offered meanwhile are dropped
                                                                     and counted
 registers              reset values (playback and learning off)     unchanged
-SRAM tables            kept                                         kept
+SRAM tables            kept. A write not yet made is lost: a        kept
+                       table write whose word is in the link
+                       registers in the cycle in which
+                       ``rst_rf_n`` falls, or in the cycle
+                       before, and bin words that the averagers
+                       have not yet written
 =====================  ===========================================  =======================================
 
 The resets may be asserted and released in any order and either one alone. At power-up we assert
 both while both clocks run, then release ``rst_diag_n`` first and ``rst_rf_n`` after it. Records
-offered while either side's request lasts (16 ``clk_rf`` periods, 197 ns, after ``rst_rf_n``, and
-16 ``clk_diag`` periods, 256 ns, after ``rst_diag_n``) are dropped and counted in DROP_COUNT, so the
-host should read and clear DROP_COUNT once both requests have ended. The amplifiers stay off until
+offered while ``rst_diag_n``'s request lasts (16 ``clk_diag`` periods, 256 ns) are dropped and counted
+in DROP_COUNT. Records made while ``rst_rf_n``'s request lasts (16 ``clk_rf`` periods, 197 ns) wait in
+their queues, and one that finds its queue full is dropped and counted. The host should therefore
+read and clear DROP_COUNT once both requests have ended. The amplifiers stay off until
 the host writes TRIP_CLEAR. The register-level detail is in *Cavity feedforward interface* (Resets).
 
 In ``test_mode`` each synchroniser passes its reset pin straight through, so the tester controls
@@ -504,7 +510,7 @@ their hold buffers at the functional clocks; sign-off's shift mode then finds th
   (specification, Parasitic estimates).
 * Global routing uses met1 to met4 with adjustments of 0.35, 0.25, 0.1 and 0.1 (release 1.0: 0.45
   and 0.35 on met1 and met2), up to 100 congestion iterations, and stops on any overflow, or on a
-  clock root or trunk net whose routed capacitance is over 1.5 times and over 0.1 pF above its
+  clock root or trunk net whose routed capacitance is over 1.5 times and over 0.2 pF above its
   placement estimate. It lists every clock net over 1.5 times and 0.03 pF above its estimate
   (specification, Clock tree). The electrical and timing repairs on routed parasitics come first:
   setup with a 0.15 ns margin; then a delay cell (``dlygate4sd3_1``) on each scan input under the

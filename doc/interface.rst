@@ -118,7 +118,8 @@ address  name           access  fields                                          
 0x00     ID             RO      [31:8] ``0xcaff10``, [7:0] ESTIMATOR_WIDTH             0xcaff100e
 0x01     STATUS         RO      [7:0] trips, [15:8] learning flags (set at the pulse   0xff
                                 start, cleared by a trip during the pulse), [16]
-                                pulse on, [17] update running
+                                pulse on, [17] update running, 1 from the first
+                                word after the pulse (T) on
 0x02     TRIP_CLEAR     WO      [7:0] 1 clears the cavity's trip and persistence       reads 0
 0x03     DIAG_CTRL      RW      [2:0] selected cavity, [4] per-sample records on,      0x70
                                 [5] bin records on, [6] event records on
@@ -133,9 +134,11 @@ address  name           access  fields                                          
 =======  =============  ======  =====================================================  ==========
 
 A WC register is cleared by a register write of any value to its address, and a read leaves it
-unchanged. A count that falls in the cycle of that write is lost. ID reads ``0xcaff100e`` at the
-default ESTIMATOR_WIDTH of 14. A read in the first word after a pulse still returns the previous
-pulse's LAST_PULSE.
+unchanged. A count that falls in the cycle of that write is lost. A refused word counts in its own
+cycle, an invalid sample in the cycle after its own, and a dropped record in the cycle in which it is
+dropped. A read shows a count from the next cycle on. ID reads ``0xcaff100e`` at the default
+ESTIMATOR_WIDTH of 14. A read in the first word after a pulse still returns the previous pulse's
+nbins. Bit 8 already shows whether this pulse's start stopped an update.
 
 =====  ===========  ======  ====================================================================  ======
 index  name         access  fields                                                                reset
@@ -155,7 +158,8 @@ index  name         access  fields                                              
 Registers take effect from the cycle after the write. The estimator reads FILTER, FWD_CAL and
 DERIV_GAIN in the sample's cycle t, BW_LIMIT in t + 3, MIN_POWER in t + 6, and the interlock reads
 PERSIST with the decision in t + 8, so a sample that is in flight when one of them is written can use
-old and new values. Playback reads LEARN_CTRL[17] in the sample's cycle. The learning engine takes a
+old and new values. A per-sample record takes DIAG_CTRL[4] and [2:0] in the sample's cycle t.
+Playback reads LEARN_CTRL[17] in the sample's cycle. The learning engine takes a
 cavity's gain and control when it issues each step, eight cycles before the step's write, so a change
 during an update applies from the next step issued. STATUS[16] is 1 only during a pulse, when reads are refused, so a read shows it as 0.
 
@@ -250,7 +254,12 @@ link words             dropped; accepted from the first cycle       accepted
                        their queues until its reset request         its reset request ends are dropped
                        ends                                         and counted
 registers              reset values                                 unchanged
-SRAM tables            kept                                         kept
+SRAM tables            kept. A write not yet made is lost: a        kept
+                       table write whose word is in the link
+                       registers in the cycle in which
+                       ``rst_rf_n`` falls, or in the cycle
+                       before, and bin words that the averagers
+                       have not yet written
 pulse on at release    not seen as a pulse: no playback, bins,      unchanged
                        events or update, and configuration words
                        refused until ``link_pulse`` falls

@@ -159,7 +159,7 @@ All steps are integer and exact as written; the model computes the same steps.
 4. ``Re_t = sat_19(floor(Re * 2^n / 2^(2W-16)))``, and the same for ``Im_t``.
 5. ``bandwidth = sat_16(floor(Re_t r1 / 2^18))``, ``detuning = sat_16(floor(Im_t r1 / 2^18))``.
 
-The seed is good to about 2^-8, and the Newton step brings ``r1`` within 5 LSB of ``2^31 / m`` over
+The seed is good to 2^-7, and the Newton step brings ``r1`` within 5 LSB of ``2^31 / m`` over
 every mantissa, a relative error below 1e-4.
 ``Re_t`` saturates only where the bandwidth word saturates too.
 
@@ -404,7 +404,7 @@ zero and the FIFO starts empty.
 
 ``rst_rf_n`` alone
   Every ``clk_rf`` register returns to its reset value: link, estimator and pipeline valids, filter
-  states and ages, persistence counts, accumulators, learning flags, configuration registers (so
+  states (to 0) and ages, persistence counts, accumulators, learning flags, configuration registers (so
   playback and learning are off), counters and the timestamp. Trips are set. A running update stops
   without further writes. ``dac_out_valid``, ``drive_valid`` and ``piezo_valid`` are 0 and link words
   are dropped. The FIFO is emptied. A beat already on the diagnostics output stays valid until it is
@@ -779,7 +779,7 @@ cells, global route had not removed its overflow after 100 congestion iterations
 why the rule stops at the 300 um span.
 
 Checks on the routing. The global-route stage compares each ruled net with its placement estimate
-and stops if one comes out more than 1.5 times and more than 0.1 pF larger in capacitance (run 27:
+and stops if one comes out more than 1.5 times and more than 0.2 pF larger in capacitance (run 27:
 the ``clk_rf`` root went round an SRAM, 0.593 pF against 0.241), and lists every clock net that
 comes out over 1.5 times and 0.03 pF above its estimate. The router gives clock nets no precedence
 that this flow can set, so they are not routed ahead of the signals; the timing repair takes the
