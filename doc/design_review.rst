@@ -10,9 +10,9 @@ covers it.
 row    failing case                                         severity  fix                                                 covered by                                   result
 =====  ===================================================  ========  ==================================================  ===========================================  ==========
 R1     One diagnostics record per sample is 81.25 M         medium    Per-sample records of one selected cavity, bin      bench ``workload`` (diag_tready high, zero   see below
-       records/s against 62.5 M beats/s: a 16-word FIFO               averages and events, about 10.8 M records/s. Only   drops) and ``diag_backpressure`` (drop
-       is full 0.85 us into the pulse and about 23% of                back-pressure drops records, and DROP_COUNT         count equals the records missing)
-       records are lost in every pulse.                               counts them.
+       records/s against 62.5 M beats/s: a 16-word FIFO               averages and events, about 10.8 M records/s. Each   drops) and ``diag_backpressure`` (drop
+       is full 0.85 us into the pulse and about 23% of                kind waits in a queue sized for its longest wait    count equals the records missing)
+       records are lost in every pulse.                               behind others, and DROP_COUNT counts every drop.
 R2     Configuration words took sample slots: a 128-word    medium    Bins come from one cycle counter started by the     bench ``config_in_pulse``                    see below
        table load in the pulse removes 16 samples of                  pulse. Configuration words are accepted only
        every cavity, so per-cavity counts put later bins              while ``link_pulse`` is low and refused ones are

@@ -230,10 +230,10 @@ same cavity on consecutive cycles             filter, age, persistence and accum
                                               order; the second sample's derivative is invalid
 sample not 8 cycles after its cavity's last   estimate invalid: no decision, not averaged, counted
 averager writes at a bin end                  only the averagers use those write ports
-FIFO full                                     events wait in a 4-entry queue, per-sample and read-back
-                                              records in one register each; a new record that finds
-                                              its queue or register full is dropped and counted
-                                              (bin records as under Diagnostics records)
+FIFO full                                     events and per-sample records wait in 4-entry queues
+                                              and read-back records in a 12-entry queue; a new
+                                              record that finds its queue full is dropped and
+                                              counted (bin records as under Diagnostics records)
 ============================================  ==========================================================
 
 Resets

@@ -348,12 +348,41 @@ event                                 pulse start and end, trip,   a few per pul
 read-back                             configuration reads          host-paced
 ====================================  ===========================  =====================
 
-That is about 10.8 M records/s against 62.5 M beats/s on ``clk_diag``, so with ``diag_tready`` high
-nothing is dropped. Records are offered one per ``clk_rf`` cycle to a 16-entry asynchronous FIFO
-(Gray pointers through ``sync_cell``), in the priority event, per-sample, read-back, bin average. Events
-wait in a 4-entry queue, per-sample and read-back records in one holding register each, and bin
-records in the averager's holding bank. A record that finds its queue or register full, or its bank
-replaced at the next bin, is dropped and counted in DROP_COUNT; only back-pressure fills them.
+That is about 10.8 M records/s against 62.5 M beats/s on ``clk_diag``. Records are offered one per
+``clk_rf`` cycle to a 16-entry asynchronous FIFO (Gray pointers through ``sync_cell``), in the
+priority event, per-sample, read-back, bin average. Until its turn a record waits in its own queue:
+
+===========  ==================================  ===============================================
+record       waits in                            most records ahead of it, ``diag_tready`` high
+===========  ==================================  ===============================================
+event        4-entry queue                       none
+per-sample   4-entry queue                       one run of events, ten at most
+read-back    12-entry queue                      eleven
+bin average  the averager's holding bank         (until the next bin is complete)
+===========  ==================================  ===============================================
+
+A record that finds its queue full, or its bank replaced at the next bin, is dropped and counted in
+DROP_COUNT.
+
+While the FIFO has room it takes a record in every cycle, so with ``diag_tready`` high a record
+waits only while earlier records of its kind or records of higher priority are written. We sized
+the queues for the longest such wait. A run of events is at most ten long (the start and end of a
+one-word pulse and a trip of each cavity), and with the cavities in rotation the selected cavity's
+per-sample records come eight cycles apart, so no more than two of them wait at once. Reads in
+consecutive words make a read-back record in every cycle, and ahead of them can come a pulse-end or
+update-done event, eight trips and two per-sample records of samples still in the pipeline, eleven
+records in all, so no more than twelve read-backs wait.
+
+The FIFO drains 0.77 records per ``clk_rf`` cycle, and records written in about 35 consecutive cycles
+fill it. Records are therefore also dropped with ``diag_tready`` high in these cases:
+
+* records written in more than about 35 consecutive cycles, for example reads in that many
+  consecutive words;
+* the selected cavity in consecutive link words, which makes a per-sample record in every cycle,
+  with four or more events among them;
+* more events in a run than above, because a TRIP_CLEAR re-arms cavities that trip again;
+* a register read's and a table read's record made in the same cycle (*Cavity feedforward interface*,
+  Diagnostics records).
 
 Clocks and resets
 -----------------
