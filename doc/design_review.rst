@@ -11,8 +11,9 @@ row    failing case                                         severity  fix       
 =====  ===================================================  ========  ==================================================  ===========================================  ==========
 R1     One diagnostics record per sample is 81.25 M         medium    Per-sample records of one selected cavity, bin      bench ``workload`` (diag_tready high, zero   see below
        records/s against 62.5 M beats/s: a 16-word FIFO               averages and events, about 10.8 M records/s. Each   drops) and ``diag_backpressure`` (drop
-       is full 0.85 us into the pulse and about 23% of                kind waits in a queue sized for its longest wait    count equals the records missing)
-       records are lost in every pulse.                               behind others, and DROP_COUNT counts every drop.
+       is full 0.85 us into the pulse and about 23% of                kind waits in a queue sized for its longest wait    count equals the records missing) and
+       records are lost in every pulse.                               behind others, and DROP_COUNT counts every drop.    ``tables`` (full queues, diag_tready high,
+                                                                                                                          zero drops)
 R2     Configuration words took sample slots: a 128-word    medium    Bins come from one cycle counter started by the     bench ``config_in_pulse``                    see below
        table load in the pulse removes 16 samples of                  pulse. Configuration words are accepted only
        every cavity, so per-cavity counts put later bins              while ``link_pulse`` is low and refused ones are
@@ -62,19 +63,19 @@ R11    Detuning estimated at almost no probe power entered  medium    Estimates 
        the piezo table: a bin with no valid estimate                  the averages. A bin without any estimate now holds  MIN_POWER, and a saturated detuning
        averaged to 0 and moved the recursion.                         the mark ``0x8000``, and learning then leaves the   average)
                                                                       piezo bin and ``y_P`` unchanged.
-R12    A gate clone cannot drive 30 registers within 100   high      Leaves sized by load, pins and wire together:       tree-stage report (worst leaf load against   see below
+R12    A gate clone cannot drive 30 registers within 100    high      Leaves sized by load, pins and wire together:       tree-stage report (worst leaf load against   see below
        um: about 104 fF, where ``sdlclkp_4`` gives 0.31               35 fF on a gate or clone, 67 fF on a ``clkbuf_8``   its limit, clock pin slew at ss); sign-off
        ns of slew at tt and 0.49 ns at ss.                            (0.20 ns at ss), measured on placement parasitics   clock slew at tt
                                                                       and halved where over.
-R13    With clones and registers as sinks, the builder     high      The tree stage builds the leaf level; the builder   tree-stage report (arrival and depth by      see below
+R13    With clones and registers as sinks, the builder      high      The tree stage builds the leaf level; the builder   tree-stage report (arrival and depth by      see below
        hangs each clone under a leaf buffer, so gated                 runs once, with no insertion delay, on the          sink group, cells on the root)
        registers sit a clone deeper: it balances with a               ungated leaves, the gates and clones and the SRAM
        chain again, or the mean moves 0.38 ns and the                 leaves.
        spread reaches 1.45 ns.
-R14    The power limit disagreed with the tree limit:      medium    Total power at most 156 mW (aim 150), clock trees   sign-off power on the sustained workload,    see below
+R14    The power limit disagreed with the tree limit:       medium    Total power at most 156 mW (aim 150), clock trees   sign-off power on the sustained workload,    see below
        161.9 - 17.98 + 12 = 155.9 mW, over the 150 mW                 at most 12 mW (aim 9), as goals of the sign-off     clock-tree power from its instances
        first planned.                                                 configuration.
-R15    The multiplier map lowers the cell area, so on the  low       The core keeps 46% at 2:1 on the release's own      floorplan check (utilization, aspect), die   see below
+R15    The multiplier map lowers the cell area, so on the   low       The core keeps 46% at 2:1 on the release's own      floorplan check (utilization, aspect), die   see below
        frozen core starting utilization falls to about                netlist and the outline shrinks with the area.      area in the sign-off record
        45.3%.
 =====  ===================================================  ========  ==================================================  ===========================================  ==========
@@ -144,7 +145,7 @@ R10    Pass on the RTL: ``short_pulses`` keeps bins 125 to 127 unchanged with le
        window; the wrapped guard already fails on a 2,500-word pulse with lead 127. Same run.
 R11    Pass on the RTL: ``tables`` keeps the piezo words of the marked bins, lets the drive learn,
        and carries ``y_P`` over a marked bin; a saturated detuning average reads -32,767. Same run.
-R12    Run 36 (``make signoff`` in a fresh clone of 7aae964): the tree stage's worst leaf load is
+R12    Run 36 (``make signoff`` in a fresh clone of 7aae96 4): the tree stage's worst leaf load is
        34.9 fF against 35 (a clone) on placement estimates, after its measured pass halved 5 leaves
        and 45 clones; the worst clock pin at ss reads 0.210 ns after the tree and 0.218 ns on the
        final database's extracted parasitics against the 0.22 ns aim; sign-off's clock slew is
@@ -154,7 +155,7 @@ R13    Run 36: depth 9 for every gated register, 7 to 9 for ungated ones and 7 t
        registers arrive 0.30 ns after ungated ones on average at ss (4.528 against 4.225 ns,
        extracted), and the spread is 1.419 ns, so the fix removed the chain but not the spread that
        the review foresaw (release target 0.9 ns: missed).
-R14    Run 36: total power 156.63 mW at tt (goal 156, aim 150) and clock-tree power 17.90 mW (goal
+R14    Run 36: total power 156.63 mW at tt (goal 156, aim  150) and clock-tree power 17.90 mW (goal
        12, aim 9), both over and on the open list. The goals are in the sign-off configuration and
        sign-off judged them.
 R15    Run 36: starting utilization 46.15% on a 2:1 core of 3312.92 x 1656.48 um (the floorplan

@@ -357,7 +357,7 @@ record       waits in                            most records ahead of it, ``dia
 ===========  ==================================  ===============================================
 event        4-entry queue                       none
 per-sample   4-entry queue                       one run of events, ten at most
-read-back    12-entry queue                      eleven
+read-back    12-entry queue                      eleven, with the cavities in rotation
 bin average  the averager's holding bank         (until the next bin is complete)
 ===========  ==================================  ===============================================
 
@@ -378,8 +378,9 @@ fill it. Records are therefore also dropped with ``diag_tready`` high in these c
 
 * records written in more than about 35 consecutive cycles, for example reads in that many
   consecutive words;
-* the selected cavity in consecutive link words, which makes a per-sample record in every cycle,
-  with four or more events among them;
+* the selected cavity in consecutive link words, which makes a per-sample record in every cycle:
+  four or more events among them drop a per-sample record, and reads right after more than eleven
+  such words drop read-backs;
 * more events in a run than above, because a TRIP_CLEAR re-arms cavities that trip again;
 * a register read's and a table read's record made in the same cycle (*Cavity feedforward interface*,
   Diagnostics records).

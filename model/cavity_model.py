@@ -22,6 +22,8 @@ HOLD_END_UNCERTAIN = 28        # the same at the latest, with a three-edge synch
 UNCERTAIN_FLAG = 1 << 63
 RECORD_UNCERTAIN = 1           # diag_edge.hex flags
 RECORD_HELD = 2
+SAMPLE_QUEUE_DEPTH = 4         # per-sample records waiting for the FIFO
+READBACK_QUEUE_DEPTH = 12      # read-back records waiting for the FIFO
 
 GLOBAL_RESET = {0x03: 0x70, 0x09: 0x40}
 CAVITY_RESET = [0x4000, 0, 0, 0xFFFF, 0x0100, 4, 0x22, 0, 0]
@@ -130,6 +132,7 @@ class CavityModel:
         self.hazards = []
         self.drops = []                  # (edge, kind)
         self.readback_log = []           # (edge, address, command, data)
+        self.sample_log = []             # (edge, record) of each per-sample record made
         self.pulse_log = []              # (start_edge, words, samples)
         self.trip_latencies = []
         self.timer_peaks = []            # highest evaluation timers of each pulse
@@ -167,8 +170,8 @@ class CavityModel:
         self.ring = [[[] for _ in range(CATEGORIES)] for _ in range(RING)]
         self.events = {}
         self.event_queue = deque()
-        self.sample_register = None
-        self.readback_register = None
+        self.sample_queue = deque()
+        self.readback_queue = deque()
         self.bin_records = []
         self.bin_index = 0
         self.bank_writes = []            # (last_edge, entries) of SRAM writes still in flight
@@ -731,24 +734,30 @@ class CavityModel:
         else:
             self.event_queue.append(record)
 
+    # A record made while its queue is full is dropped. The arbiter has already taken this edge's
+    # record, so one that leaves in the same cycle makes room.
     def make_sample_record(self, edge, record):
-        if self.sample_register is not None:
+        self.sample_log.append((edge, record))
+        if len(self.sample_queue) >= SAMPLE_QUEUE_DEPTH:
             self.count_drop(edge, "per-sample")
         else:
-            self.sample_register = record
+            self.sample_queue.append(record)
 
     def make_readback(self, edge, address, command, value):
-        if self.readback_made == edge:
+        # A table read's record is scheduled before that of a later register read, so the second
+        # record of an edge is the register read's, and it is dropped whatever the queue holds.
+        collision = self.readback_made == edge
+        if collision:
             self.hazards.append((edge, "two read-back records made at one edge"))
         self.readback_made = edge
         self.readback_log.append((edge, address, command, value))
-        if self.readback_register is not None:
+        if collision or len(self.readback_queue) >= READBACK_QUEUE_DEPTH:
             self.count_drop(edge, "read-back")
             return
         if value is UNKNOWN:
-            self.readback_register = (4 << 60) | (address << 44) | (command << 40) | (1 << 64)
+            self.readback_queue.append((4 << 60) | (address << 44) | (command << 40) | (1 << 64))
         else:
-            self.readback_register = (4 << 60) | (address << 44) | (command << 40) | value
+            self.readback_queue.append((4 << 60) | (address << 44) | (command << 40) | value)
 
     def hold_state(self, edge):
         """Whether the clk_diag request holds the FIFO for a record offered at this edge."""
@@ -767,12 +776,10 @@ class CavityModel:
     def arbitrate(self, edge):
         if self.event_queue:
             record = self.event_queue.popleft()
-        elif self.sample_register is not None:
-            record = self.sample_register
-            self.sample_register = None
-        elif self.readback_register is not None:
-            record = self.readback_register
-            self.readback_register = None
+        elif self.sample_queue:
+            record = self.sample_queue.popleft()
+        elif self.readback_queue:
+            record = self.readback_queue.popleft()
         elif self.bin_index < len(self.bin_records):
             record = self.bin_records[self.bin_index]
             self.bin_index += 1

@@ -600,6 +600,232 @@ def no_estimate_bins(stimulus):
     stimulus.expect("no trip in the pulse", lambda model: not trip_changes_between(model, first, last + 20))
 
 
+def records_between(model, first, last):
+    """Records written to the FIFO from edge first to edge last, with their edges."""
+    return [(edge, record) for edge, record, flags in model.records if first <= edge <= last]
+
+
+def samples_made(model, cavity, first, last):
+    """Per-sample records of one cavity made from edge first to edge last, with their edges."""
+    return [(edge, record) for edge, record in model.sample_log
+            if first <= edge <= last and (record >> 57) & 7 == cavity]
+
+
+def drop_count_read(model, line):
+    """The value that the DROP_COUNT read on a stimulus line gives: the line is taken at the next
+    edge, and the read answered two edges after that."""
+    values = [value for edge, address, command, value in model.readback_log
+              if address == REG_DROP and command == 2 and edge == line + 3]
+    return values[0] if len(values) == 1 else None
+
+
+def readback_behind_sample(stimulus, cavity=5):
+    """Per-sample records of one cavity between pulses, and two TIMESTAMP reads in consecutive words
+    in place of two samples. The first read's record is made in the cycle of a per-sample record of
+    the cavity, which leaves first, so it still waits when the second read's record is made. Both
+    must come out, and DROP_COUNT must stay 0."""
+    stimulus.write(REG_DIAG_CTRL, 0x10 | cavity)
+    stimulus.idle(8)
+    first = len(stimulus.lines)
+    sample = first + 24 + cavity                 # the competing sample, line t
+    reads = (sample + 14, sample + 15)
+    for line in range(first, first + 64):
+        if line in reads:
+            stimulus.command(2, REG_TIMESTAMP)
+        else:
+            steady_sample(stimulus, (line - first) % 8)
+    stimulus.idle(64)
+    drop_read = len(stimulus.lines)
+    stimulus.read(REG_DROP)
+    stimulus.idle(8)
+
+    # Line t is taken at edge t + 1. Its sample's per-sample record is made at t + 17, and a read
+    # is answered two edges after it is taken, so the first read's record is made at t + 17 too and
+    # the second's at t + 18. They must be written at t + 18, t + 19 and t + 20.
+    def readbacks(model):
+        return [(edge, (4 << 60) | (address << 44) | (command << 40) | value)
+                for edge, address, command, value in model.readback_log
+                if address == REG_TIMESTAMP and command == 2 and sample < edge < sample + 40]
+
+    stimulus.expect("cavity %d's per-sample record and the first read's record made at one edge, the second's at the next"
+                    % cavity,
+                    lambda model: [edge for edge, record in samples_made(model, cavity, sample + 10, sample + 24)]
+                    == [sample + 17]
+                    and [edge for edge, record in readbacks(model)] == [sample + 17, sample + 18])
+    stimulus.expect("the per-sample record, then both read-backs, written in three consecutive edges",
+                    lambda model: records_between(model, sample + 17, sample + 21)
+                    == [(sample + 18, samples_made(model, cavity, sample + 17, sample + 17)[0][1])]
+                    + [(sample + 19 + index, record) for index, (edge, record) in enumerate(readbacks(model))])
+    stimulus.expect("DROP_COUNT reads 0 after the reads",
+                    lambda model: drop_count_read(model, drop_read) == 0)
+
+
+def events_ahead_of_samples(stimulus, cavity=3):
+    """PERSIST 1 and BW_LIMIT 0 for every cavity between pulses, so the first valid rotation trips
+    cavities 0 to 7 in eight consecutive edges, each with its own event record. The selected
+    cavity's per-sample record made with the first event waits behind all eight, and the next one is
+    made eight edges later, while the last event still waits. Both must come out, and DROP_COUNT
+    must stay 0."""
+    stimulus.write(REG_DIAG_CTRL, 0x50 | cavity)
+    for index in range(8):
+        stimulus.write(cavity_register(cm.PERSIST, index), 1)
+    stimulus.write(REG_TRIP_CLEAR, 0xFF)
+    stimulus.idle(8)
+    for cycle in range(32):
+        steady_sample(stimulus, cycle % 8)
+    # the writes wait until no sample is in flight
+    stimulus.idle(24)
+    for index in range(8):
+        stimulus.write(cavity_register(cm.BW_LIMIT, index), 0)
+    resume = len(stimulus.lines)
+    for cycle in range(48):
+        steady_sample(stimulus, cycle % 8)
+    stimulus.idle(64)
+    drop_read = len(stimulus.lines)
+    stimulus.read(REG_DROP)
+    stimulus.idle(8)
+    for index in range(8):
+        stimulus.write(cavity_register(cm.BW_LIMIT, index), 0x3000)
+    stimulus.write(REG_TRIP_CLEAR, 0xFF)
+    stimulus.write(REG_DIAG_CTRL, 0x70)
+    stimulus.idle(16)
+
+    # After the gap the first rotation has no valid derivative. Cavity k's sample of the second,
+    # line s0 + k, trips it at edge s0 + k + 11; its event record is made at the next edge and
+    # written from s0 + k + 13 on. The selected cavity's samples of lines s0 - 5 and s0 + 3 make
+    # their per-sample records at s0 + 12, with the first event, and at s0 + 20, while the last
+    # event waits; they are written at s0 + 21 and s0 + 22.
+    second = resume + 8
+    trips = [(second + index + 11, (2 << index) - 1) for index in range(8)]
+    stimulus.expect("trip[0] to trip[7] rise in eight consecutive edges",
+                    lambda model: trip_changes_between(model, resume, resume + 100) == trips)
+
+    def event_record(model, index):
+        return ((3 << 60) | (index << 57) | (1 << 52) | (1 << (44 + index))
+                | (second + index + 11 - model.timestamp_base))
+
+    stimulus.expect("cavity %d's per-sample records made with the first event and with the last waiting" % cavity,
+                    lambda model: [edge for edge, record in samples_made(model, cavity, second + 5, second + 27)]
+                    == [second + 12, second + 20])
+    stimulus.expect("eight event records in consecutive edges, then both per-sample records",
+                    lambda model: records_between(model, second + 12, second + 23)
+                    == [(second + 13 + index, event_record(model, index)) for index in range(8)]
+                    + [(second + 21 + index, record) for index, (edge, record)
+                       in enumerate(samples_made(model, cavity, second + 12, second + 20))])
+    stimulus.expect("DROP_COUNT reads 0 after the trips",
+                    lambda model: drop_count_read(model, drop_read) == 0)
+
+
+def waiting(made, written, edge):
+    """Records of one kind that wait after an edge: made at it or before, and not yet written."""
+    return sum(1 for item in made if item <= edge) - sum(1 for item in written if item <= edge)
+
+
+def full_and_refilled(made, written, depth):
+    """Whether the queue holds depth records after some edge, and, at some edge after which it held
+    depth, one record leaves as another is made."""
+    edges = range(min(made), max(written) + 1)
+    return (max(waiting(made, written, edge) for edge in edges) == depth
+            and any(waiting(made, written, edge - 1) == depth and edge in made and edge in written
+                    for edge in edges))
+
+
+def readback_queue_full(stimulus, cavity=6):
+    """The selected cavity in eleven consecutive words, then TIMESTAMP reads in sixteen. The
+    per-sample records take the FIFO's slots while twelve read-back records wait behind them, and in
+    the next cycle one leaves as another is made. None may be dropped."""
+    stimulus.write(REG_DIAG_CTRL, 0x10 | cavity)
+    stimulus.idle(24)
+    first = len(stimulus.lines)
+    for _ in range(11):
+        steady_sample(stimulus, cavity)
+    for _ in range(16):
+        stimulus.command(2, REG_TIMESTAMP)
+    stimulus.idle(64)
+    drop_read = len(stimulus.lines)
+    stimulus.read(REG_DROP)
+    stimulus.idle(8)
+
+    def edges(model):
+        made = [edge for edge, address, command, value in model.readback_log
+                if address == REG_TIMESTAMP and first < edge < first + 64]
+        written = [edge for edge, record in records_between(model, first, first + 80) if record >> 60 == 4
+                   and (record >> 44) & 0xFFFF == REG_TIMESTAMP]
+        return made, written
+
+    stimulus.expect("sixteen read-back records, twelve waiting at once, and one made as one leaves a full queue",
+                    lambda model: len(edges(model)[0]) == len(edges(model)[1]) == 16
+                    and full_and_refilled(*edges(model), cm.READBACK_QUEUE_DEPTH))
+    stimulus.expect("DROP_COUNT reads 0 after the full read-back queue",
+                    lambda model: drop_count_read(model, drop_read) == 0)
+
+
+def sample_queue_full(stimulus, cavity=0, timeout=26):
+    """In a pulse, the selected cavity in consecutive words after three rotations, while cavities 1
+    to 3 time out in three consecutive cycles; the other five tripped before the pulse, so they make
+    no event. A per-sample record is made in the cycle of the first event and in each of the next
+    three, so four wait behind the events, and in each cycle after that one leaves as another is
+    made. None may be dropped."""
+    tripped = (0, 4, 5, 6, 7)
+    stimulus.write(REG_DIAG_CTRL, 0x50 | cavity)
+    for index in tripped:
+        stimulus.write(cavity_register(cm.BW_LIMIT, index), 0)
+    stimulus.write(REG_TRIP_CLEAR, 0xFF)
+    stimulus.idle(8)
+    for cycle in range(24):
+        steady_sample(stimulus, cycle % 8)
+    stimulus.idle(24)
+    for index in tripped:
+        stimulus.write(cavity_register(cm.BW_LIMIT, index), 0x3000)
+    stimulus.write(REG_EVAL_TIMEOUT, timeout)
+    stimulus.idle(8)
+    start = len(stimulus.lines)
+    for cycle in range(24):
+        steady_sample(stimulus, cycle % 8, pulse=1)
+    stream = len(stimulus.lines)
+    for _ in range(16):
+        steady_sample(stimulus, cavity, pulse=1)
+    for cycle in range(24):
+        steady_sample(stimulus, cycle % 8, pulse=1)
+    stimulus.idle(24)
+    wait_update(stimulus)
+    drop_read = len(stimulus.lines)
+    stimulus.read(REG_DROP)
+    stimulus.idle(8)
+    stimulus.write(REG_EVAL_TIMEOUT, 0x40)
+    stimulus.write(REG_TRIP_CLEAR, 0xFF)
+    stimulus.write(REG_DIAG_CTRL, 0x70)
+    stimulus.idle(16)
+
+    def timeouts(model):
+        return trip_changes_between(model, start, stream + 60)
+
+    def edges(model):
+        made = [edge for edge, record in samples_made(model, cavity, stream + 17, stream + 32)]
+        written = [edge for edge, record in records_between(model, stream + 17, stream + 80) if record >> 60 == 1]
+        return made, written[:16]
+
+    stimulus.expect("cavities 0 and 4 to 7 trip before the pulse, and 1 to 3 by the timeout in consecutive edges",
+                    lambda model: trip_changes_between(model, start - 60, start)[-1][1] == 0xF1
+                    and [value for edge, value in timeouts(model)] == [0xF3, 0xF7, 0xFF]
+                    and [edge - timeouts(model)[0][0] for edge, value in timeouts(model)] == [0, 1, 2]
+                    and stream + 17 < timeouts(model)[0][0] < stream + 30)
+    stimulus.expect("the stream's sixteen per-sample records, four waiting at once, and one made as one leaves a full queue",
+                    lambda model: len(edges(model)[0]) == len(edges(model)[1]) == 16
+                    and full_and_refilled(*edges(model), cm.SAMPLE_QUEUE_DEPTH))
+    stimulus.expect("DROP_COUNT reads 0 after the full per-sample queue",
+                    lambda model: drop_count_read(model, drop_read) == 0)
+
+
+def diagnostics_queues(stimulus):
+    """With diag_tready high and the FIFO almost empty, records that wait behind others of a higher
+    priority must not be dropped."""
+    readback_behind_sample(stimulus)
+    events_ahead_of_samples(stimulus)
+    readback_queue_full(stimulus)
+    sample_queue_full(stimulus)
+
+
 # RUNS
 
 def run_workload():
@@ -670,6 +896,10 @@ def run_diag_backpressure():
     for address in (REG_STATUS, REG_LAST_PULSE, REG_TIMESTAMP):
         stimulus.read(address)
         stimulus.idle(2)
+    # TIMESTAMP reads in consecutive words while the pulse's records still fill the FIFO: the
+    # read-back queue fills, and the records that find it full are dropped and counted.
+    for _ in range(20):
+        stimulus.command(2, REG_TIMESTAMP)
     wait_update(stimulus)
     stimulus.idle(200)
     stimulus.read(REG_DROP)
@@ -1003,6 +1233,7 @@ def run_tables():
     end_among_bin_records(stimulus)
     limit_threshold(stimulus)
     no_estimate_bins(stimulus)
+    diagnostics_queues(stimulus)
     read_counters(stimulus)
     stimulus.idle(64)
     return stimulus

@@ -67,5 +67,5 @@ bind diag_stream fifo_hold_checker u_fifo_hold_checker (
     .rst_n   (rst_n),
     .request (u_fifo.write_request),
     .write   (fifo_write),
-    .waiting (event_pending | sample_full | read_back_full | bin_pending)
+    .waiting (event_pending | sample_waiting | read_back_waiting | bin_pending)
 );
