@@ -118,7 +118,7 @@ cts: $(BUILD_DIR)/4_1_cts.odb
 global-route: $(BUILD_DIR)/5_1_grt.odb
 detail-route: $(BUILD_DIR)/5_2_route.odb
 fill: $(BUILD_DIR)/5_3_fill.odb
-eco: $(BUILD_DIR)/6_1_eco.odb
+eco: $(BUILD_DIR)/6_2_eco.odb
 final: $(BUILD_DIR)/final.odb
 final-timing: $(BUILD_DIR)/reports/final_timing.txt
 
@@ -126,8 +126,8 @@ $(BUILD_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl flow/clock_leaves.tcl flow/p
 $(BUILD_DIR)/5_1_grt.odb: $(call stamp,flow/global_route.tcl) $(BUILD_DIR)/4_1_cts.odb $(BACKEND_COMMON)
 $(BUILD_DIR)/5_2_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD_DIR)/5_1_grt.odb $(BACKEND_COMMON)
 $(BUILD_DIR)/5_3_fill.odb: $(call stamp,flow/fill.tcl) $(BUILD_DIR)/5_2_route.odb $(BACKEND_COMMON)
-# One ECO round on the extracted parasitics of the filled database: ECO_FROM, ECO_TO and the router
-# report of the stage that routed ECO_FROM.
+# One ECO round on the extracted parasitics of the database before it: ECO_FROM, ECO_TO and the
+# router report of the stage that routed ECO_FROM.
 define eco_round
 $(BUILD_DIR)/$(2).odb: $(call stamp,flow/eco.tcl) $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).ss.spef \
 		$(BUILD_DIR)/$(1).ff.spef $(BACKEND_COMMON)
@@ -135,10 +135,13 @@ $(BUILD_DIR)/$(2).odb: $(call stamp,flow/eco.tcl) $(BUILD_DIR)/$(1).odb $(BUILD_
 	ECO_FROM=$(1) ECO_TO=$(2) ECO_PREVIOUS_DRC=$(3) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/$(2).log
 endef
 $(eval $(call eco_round,5_3_fill,6_1_eco,5_2_route_drc.rpt))
+# The second round repairs what the first leaves on its own routed and extracted wires: in run 37,
+# u_config.read_data[15] at -0.137 ns and two clock-gate enables at -0.106 and -0.071 ns at ss.
+$(eval $(call eco_round,6_1_eco,6_2_eco,6_1_eco_route_drc.rpt))
 
 # The final database and DEF are written before any extraction.
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.sdc &: \
-		$(call stamp,flow/final.tcl) $(BUILD_DIR)/6_1_eco.odb $(BACKEND_COMMON)
+		$(call stamp,flow/final.tcl) $(BUILD_DIR)/6_2_eco.odb $(BACKEND_COMMON)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log
 	$(PYTHON) scripts/check_cells.py $(BUILD_DIR)/final.v
@@ -150,7 +153,7 @@ $(BUILD_DIR)/$(1).$(2).spef: $(call stamp,flow/extract.tcl) $(BUILD_DIR)/$(1).od
 	mkdir -p $(BUILD_DIR)/logs
 	EXTRACT_STAGE=$(1) EXTRACT_CORNER=$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$(1)_$(2).log
 endef
-$(foreach stage,5_3_fill,$(foreach corner,ss ff,$(eval $(call extraction,$(stage),$(corner)))))
+$(foreach stage,5_3_fill 6_1_eco,$(foreach corner,ss ff,$(eval $(call extraction,$(stage),$(corner)))))
 $(foreach corner,$(CORNERS),$(eval $(call extraction,final,$(corner))))
 
 $(BUILD_DIR)/reports/final_timing.txt: $(call stamp,flow/final_timing.tcl) $(BUILD_DIR)/final.odb \

@@ -1,6 +1,6 @@
 source $::env(ROOT)/flow/common.tcl
 source $::env(ROOT)/flow/backend.tcl
-read_db $build/6_1_eco.odb
+read_db $build/6_2_eco.odb
 apply_dont_use
 set_corner_rc
 global_connect
