@@ -17,6 +17,12 @@ read_db $build/$from.odb
 apply_dont_use
 set_corner_rc
 set_routing_layers -signal met1-met4 -clock met3-met4
+# The resizer times each net that it touches with the estimator's source, and with none set it takes
+# wire-load models: in run 37 the first round reported u_config.read_data[15] repaired without
+# touching its path, and extraction found it at -0.137 ns at ss; a trial second round estimated
+# +0.111 ns and extracted -0.102 ns. Placement estimates are therefore made first, and the
+# extracted parasitics are read over them.
+estimate_parasitics -placement
 read_spef -corner ss $build/$from.ss.spef
 read_spef -corner ff $build/$from.ff.spef
 read_tree_constraints $to
@@ -43,69 +49,6 @@ foreach inst [[block] getInsts] {
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
-
-# SIZING ON EXTRACTED WIRES
-# Drivers on paths under the margin are sized up one at a time, and a move is kept only if its
-# endpoint's slack on the extracted wires rises. The resizer's repair below times every net that it
-# touches with wire-load models once the incremental global route has started: in run 37 it left
-# u_config.read_data[15] at -0.137 ns on the first round's extraction and at -0.102 ns after a second
-# round that had estimated +0.111 ns. A swapped master keeps its nets' extracted parasitics, so only
-# the legalising move is left unestimated here.
-set sizing_margin 0.10
-set approved_cells [read_cell_list $root/flow/approved_cells.txt]
-
-proc larger_masters {master} {
-    if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} $master -> base drive]} { return {} }
-    set larger {}
-    foreach cell $::approved_cells {
-        if {[string match ${base}_* $cell] && [regexp {_(\d+)$} $cell -> size]
-                && [string range $cell 0 end-[string length "_$size"]] eq $base
-                && $size > $drive && $cell ni $::dont_use_cells} {
-            lappend larger [list $size $cell]
-        }
-    }
-    return [lmap entry [lsort -integer -index 0 $larger] {lindex $entry 1}]
-}
-
-proc endpoint_slack {pin} {
-    return [get_property [get_pins $pin] slack_max]
-}
-
-set handle [open $report_file a]
-for {set move 0} {$move < 40} {incr move} {
-    set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $sizing_margin]
-    if {$ends eq ""} break
-    set path_end [lindex $ends 0]
-    set endpoint [get_full_name [[$path_end vertex] pin]]
-    set before_slack [endpoint_slack $endpoint]
-    set best ""
-    set best_slack $before_slack
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} continue
-        if {[catch {get_full_name [$pin instance]} inst_name] || $inst_name eq ""} continue
-        set db_inst [[ord::get_db_block] findInst $inst_name]
-        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isSequential]} continue
-        set name [$db_inst getName]
-        set master [[$db_inst getMaster] getName]
-        foreach candidate [larger_masters $master] {
-            replace_cell $name $candidate
-            set slack [endpoint_slack $endpoint]
-            if {$slack > $best_slack + 0.005} {
-                set best [list $name $candidate]
-                set best_slack $slack
-            }
-            replace_cell $name $master
-        }
-    }
-    if {$best eq ""} {
-        puts $handle [format "sizing_stopped %s %.3f ns: no larger driver helps" $endpoint $before_slack]
-        break
-    }
-    replace_cell {*}$best
-    puts $handle [format "sizing %s to %s for %s: %.3f -> %.3f ns" {*}$best $endpoint $before_slack $best_slack]
-}
-close $handle
-timing_summary sized $report_file
 
 # REPAIR
 remove_fillers
