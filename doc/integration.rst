@@ -465,8 +465,9 @@ target                 database                work
 ``detail-route``       ``5_2_route.odb``       detailed routing, up to 20 passes, up to three antenna
                                                rounds
 ``fill``               ``5_3_fill.odb``        fill cells
-``eco``                ``6_1_eco.odb``         one round on the extracted parasitics of the filled
-                                               database, for what is over a limit (below)
+``eco``                ``6_2_eco.odb``         two rounds, on the extracted parasitics of the filled
+                                               database and then on the first round's own, for what
+                                               is over a limit (below)
 ``final``              ``final.odb``           the final database, DEF, netlist, abstract LEF and
                                                SDC; stops on a net over the antenna rule
 ``final-timing``       ``reports/``            both modes at both corners on extracted parasitics
@@ -523,9 +524,13 @@ their hold buffers at the functional clocks; sign-off's shift mode then finds th
   route (global route's repairs, the antenna rounds, the ECO's reroute) and restored on the same
   nets before the detailed router runs, since OpenROAD's incremental global route stops on this
   band with it on (GRT-0183, GRT-0232; specification, Clock tree).
-* The ECO stage is one round on the filled, routed database with its extracted parasitics (the
-  kit's maximum rules at ss, minimum at ff, each extraction in a session of its own, because
-  extraction spoils the database in memory). It acts only on what is over a limit: a port register
+* The ECO stage is two rounds: the first on the filled, routed database with its extracted
+  parasitics, the second on the first round's routed database with its own extraction (the kit's
+  maximum rules at ss, minimum at ff, each extraction in a session of its own, because extraction
+  spoils the database in memory). The extracted parasitics are read over placement estimates, so
+  that the resizer times each net that it changes on its placement and not on wire-load models
+  (run 37's second-round trial: +0.111 ns estimated, -0.102 ns extracted). Each round acts only on
+  what is over a limit: a port register
   over 0.45 ns from its clock's mean (moved to a leaf within 80 um, or delayed if early), a clock
   pin over 0.22 ns of slew at ss, slew and capacitance over their limits, and setup or hold under
   the margins (setup 0.14 ns: the largest gap seen between the repair's estimate and the extracted

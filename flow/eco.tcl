@@ -17,12 +17,6 @@ read_db $build/$from.odb
 apply_dont_use
 set_corner_rc
 set_routing_layers -signal met1-met4 -clock met3-met4
-# The resizer times each net that it touches with the estimator's source, and with none set it takes
-# wire-load models: in run 37 the first round reported u_config.read_data[15] repaired without
-# touching its path, and extraction found it at -0.137 ns at ss; a trial second round estimated
-# +0.111 ns and extracted -0.102 ns. Placement estimates are therefore made first, and the
-# extracted parasitics are read over them.
-estimate_parasitics -placement
 read_spef -corner ss $build/$from.ss.spef
 read_spef -corner ff $build/$from.ff.spef
 read_tree_constraints $to
@@ -49,6 +43,85 @@ foreach inst [[block] getInsts] {
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
+
+# SIZING ON EXTRACTED WIRES
+# Drivers on paths under the margin are sized up one at a time, and a move is kept only if its
+# endpoint's slack on the extracted wires rises. The resizer's repair below times every net that it
+# touches with wire-load models once the incremental global route has started: in run 37 it left
+# u_config.read_data[15] at -0.137 ns on the first round's extraction and at -0.102 ns after a second
+# round that had estimated +0.111 ns. A swapped master keeps its nets' extracted parasitics, so only
+# the legalising move is left unestimated here.
+set sizing_margin 0.10
+set approved_cells [read_cell_list $root/flow/approved_cells.txt]
+
+proc larger_masters {master} {
+    if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} $master -> base drive]} { return {} }
+    set larger {}
+    foreach cell $::approved_cells {
+        if {[string match ${base}_* $cell] && [regexp {_(\d+)$} $cell -> size]
+                && [string range $cell 0 end-[string length "_$size"]] eq $base
+                && $size > $drive && $cell ni $::dont_use_cells} {
+            lappend larger [list $size $cell]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $larger] {lindex $entry 1}]
+}
+
+proc endpoint_slack {pin} {
+    set object [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+    return [get_property $object slack_max]
+}
+
+# The worst path is read from report_checks: OpenSTA's path objects stopped the step with an
+# assertion once cells had been swapped (TableBlock<Edge>, at 1 and 11 threads).
+proc worst_path {margin} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 1 -slack_max $margin -format full -digits 4 -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*data arrival time*" $line]} break
+        if {[regexp {^\s+-?[0-9.]+\s+-?[0-9.]+ [v^] (\S+) \((\S+)\)$} $line -> pin cell]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set handle [open $report_file a]
+for {set move 0} {$move < 40} {incr move} {
+    set pins [worst_path $sizing_margin]
+    if {[llength $pins] < 2} break
+    set endpoint [lindex $pins end]
+    set before_slack [endpoint_slack $endpoint]
+    set best ""
+    set best_slack $before_slack
+    foreach pin [lrange $pins 0 end-1] {
+        if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} continue
+        set db_inst [[ord::get_db_block] findInst $inst_name]
+        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isSequential]} continue
+        set mterm [[$db_inst getMaster] findMTerm $pin_name]
+        if {$mterm eq "NULL" || [$mterm getIoType] ne "OUTPUT"} continue
+        set master [[$db_inst getMaster] getName]
+        foreach candidate [larger_masters $master] {
+            replace_cell $inst_name $candidate
+            set slack [endpoint_slack $endpoint]
+            if {$slack > $best_slack + 0.005} {
+                set best [list $inst_name $candidate]
+                set best_slack $slack
+            }
+            replace_cell $inst_name $master
+        }
+    }
+    if {$best eq ""} {
+        puts $handle [format "sizing_stopped %s %.3f ns: no larger driver helps" $endpoint $before_slack]
+        break
+    }
+    replace_cell {*}$best
+    puts $handle [format "sizing %s to %s for %s: %.3f -> %.3f ns" {*}$best $endpoint $before_slack $best_slack]
+}
+close $handle
+timing_summary sized $report_file
 
 # REPAIR
 remove_fillers
