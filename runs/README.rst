@@ -138,8 +138,8 @@ of each run that decided something is in the file named in the last column.
                  hold margin 0.12  release
                  at global route   1.1
                  with scan-input
-                 delay cells, 0.10
-                 in the ECO
+                 delay cells,
+                 0.10 in the ECO
 36  7aae964      clean clone, 12   full sign-off  +0.142     0.000     +0.101   0         0      782,404    ``run36/``,
                  threads, alone,   (SIGNOFF                            (ff)                                 ``stage_work.rst``
                  adder map in the  FAIL on two
@@ -148,6 +148,18 @@ of each run that decided something is in the file named in the last column.
                  leaf level and    release run
                  gate clones in    FAIL there
                  the tree stage    too)
+37  740f227      clean clone, 11   full sign-off  -0.136     -0.347    +0.096   0         0      815,551    ``run37/``
+                 threads, beside   (SIGNOFF                            (ff)
+                 bench work and    FAIL on
+                 CI, diagnostics   slack alone,
+                 queues            goals open)
+38  9fe42f7      run 37's clone,   full sign-off  +0.150     0.000     +0.098   0         0      815,631    ``run38/``
+                 11 threads,       (SIGNOFF                            (ff)
+                 restarted at the  OPEN on the
+                 first ECO round:  two power
+                 sizing on         goals;
+                 extracted wires,  release run
+                 two ECO rounds    FAIL there)
 ==  ===========  ================  =============  =========  ========  =======  ========  =====  =========  ====================================
 
 "pre-fe0b057" runs used the working tree before that commit; their RTL differs from it in the

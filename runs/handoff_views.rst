@@ -304,3 +304,24 @@ cell check on the chip netlist          85,549 cells, 0 errors; the copy with a 
 ======================================  ==============================================================
 
 Run 36's hand-off folder is listed with its sizes in the README's Hand-off section.
+
+Read-back of run 38
+-------------------
+
+``make handoff-readback`` on run 38's views (release 1.3; ``make signoff`` in run 37's clone at
+9fe42f7) ran at 3 threads beside the release run, with the hand-off files held as built (``make -o``
+on each, so that no stage ran again). Each check refused its broken copy first (a moved LEF pin, a
+Liberty view with a shifted arc, a chip netlist with a latch):
+
+======================================  ==============================================================
+comparison                              run 38
+======================================  ==============================================================
+LEF against GDS pins                    784 signal pins agree by name, layer and edge; 0 differences
+LEF against Liberty names               784 signal and 2 supply pins in all three views, 0 differences
+chip top against the flat block         largest model minus flat: ss +0.0072 ns (``trip[2]`` output),
+                                        tt +0.0051 ns, ff +0.0034 ns (``trip[2]``); inputs within
+                                        0.0001 ns; 0 differences over the stated 0.010 ns
+cell check on the chip netlist          88,335 cells, 0 errors; the copy with a latch refused
+======================================  ==============================================================
+
+Run 38's hand-off folder is listed with its sizes in the README's Hand-off section.
