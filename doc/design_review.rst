@@ -145,7 +145,7 @@ R10    Pass on the RTL: ``short_pulses`` keeps bins 125 to 127 unchanged with le
        window; the wrapped guard already fails on a 2,500-word pulse with lead 127. Same run.
 R11    Pass on the RTL: ``tables`` keeps the piezo words of the marked bins, lets the drive learn,
        and carries ``y_P`` over a marked bin; a saturated detuning average reads -32,767. Same run.
-R12    Run 36 (``make signoff`` in a fresh clone of 7aae96 4): the tree stage's worst leaf load is
+R12    Run 36 (``make signoff`` in a fresh clone of 7aae964): the tree stage's worst leaf load is
        34.9 fF against 35 (a clone) on placement estimates, after its measured pass halved 5 leaves
        and 45 clones; the worst clock pin at ss reads 0.210 ns after the tree and 0.218 ns on the
        final database's extracted parasitics against the 0.22 ns aim; sign-off's clock slew is
@@ -155,7 +155,7 @@ R13    Run 36: depth 9 for every gated register, 7 to 9 for ungated ones and 7 t
        registers arrive 0.30 ns after ungated ones on average at ss (4.528 against 4.225 ns,
        extracted), and the spread is 1.419 ns, so the fix removed the chain but not the spread that
        the review foresaw (release target 0.9 ns: missed).
-R14    Run 36: total power 156.63 mW at tt (goal 156, aim  150) and clock-tree power 17.90 mW (goal
+R14    Run 36: total power 156.63 mW at tt (goal 156, aim 150) and clock-tree power 17.90 mW (goal
        12, aim 9), both over and on the open list. The goals are in the sign-off configuration and
        sign-off judged them.
 R15    Run 36: starting utilization 46.15% on a 2:1 core of 3312.92 x 1656.48 um (the floorplan

@@ -376,8 +376,9 @@ records in all, so no more than twelve read-backs wait.
 The FIFO drains 0.77 records per ``clk_rf`` cycle, and records written in about 35 consecutive cycles
 fill it. Records are therefore also dropped with ``diag_tready`` high in these cases:
 
-* records written in more than about 35 consecutive cycles, for example reads in that many
-  consecutive words;
+* records made in more than about 35 consecutive cycles fill the FIFO and then wait in their
+  queues, which fill at 0.23 records a cycle, so reads in more than about 85 consecutive words, or
+  the selected cavity in more than about 50, drop records;
 * the selected cavity in consecutive link words, which makes a per-sample record in every cycle:
   four or more events among them drop a per-sample record, and reads right after more than eleven
   such words drop read-backs;
